@@ -49,16 +49,9 @@ cts-vrf: place-vrf
 
 # Global and detailed route, fill cells, then density fill, final report and GDS
 # Global route repairs timing again, so it gets the same hold margin as the tree.
-# Its hold repair takes the HB delay cells, which the platform bars with every
-# *xp* cell: with BUFx2 alone it added 3,320 buffers in 14 minutes. The other
-# *xp* cells stay barred.
-VRF_ROUTE_DONT_USE = *x1p*_ASAP7* *xp33*_ASAP7* *xp25*_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *xp75*_ASAP7* \
-                     INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* SDF* ICG* DFFHQx4_ASAP7*
-
 .PHONY: route-vrf finish-vrf
 route-vrf: cts-vrf
-	$(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_VARIANT) HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) \
-	  DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)' route
+	$(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_VARIANT) HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) route
 
 finish-vrf: route-vrf
 	$(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_VARIANT) HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) finish

@@ -127,3 +127,12 @@ router's total. Each run has a short record in this folder.
      - 0 router violations (the KLayout deck was not run)
      - not read (37,822 instances, 57.8% utilization)
      - ``wcs_vrf-route-2.rst``
+   * - wcs_vrf route 3 (placement of run 7, gates at x4, repair on the routed database)
+     - clock tree to GDS (extracted parasitics, the flow's report); not used, its layout is dirty
+     - -7.77
+     - -14.56
+     - -6.45
+     - 0
+     - 0 router violations, but sign-off ``routing`` 3,919 corner spacings and ``drc`` 11,973 V1 enclosures and 1,364 corner spacings
+     - 5,540.1 of standard cells and taps without fill (37,042 instances, 58% utilization)
+     - ``wcs_vrf-route-3.rst``

@@ -90,9 +90,3 @@ export VRF_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(VRF_FLOW_DIR)/route_layers.tcl
-
-# A repair round with extracted parasitics after the detailed route
-# It runs in the fill cell step, which opens the routed database in a session
-# of its own. In the router's own session, as its closing hook, the hold repair
-# crashed the router's pin access (signal 11 in FlexPA).
-export PRE_FILLCELL_TCL = $(VRF_FLOW_DIR)/route_repair.tcl
