@@ -4,6 +4,11 @@
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Clock edges
+# Sign-off holds register clock pins to 60 ps at the typical corner; 100 ps at
+# the slow corner is the same edge with the slow cells and wires.
+set_max_transition -clock_path 100 [get_clocks core_clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

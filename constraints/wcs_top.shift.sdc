@@ -7,6 +7,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock edges
+# Sign-off holds register clock pins to 60 ps at the typical corner; 100 ps at
+# the slow corner is the same edge with the slow cells and wires.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Every scan flop and clock gate shifts while scan_en is held at 1.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -1,0 +1,178 @@
+# Flat timing of wcs_top with the partitions' own netlists and parasitics
+
+FLAT_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+FLAT_SCRIPTS := $(patsubst %/,%,$(dir $(FLAT_MAKEFILE)))
+FLAT_SCRIPT ?= $(FLAT_SCRIPTS)/flat_timing.tcl
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_STA ?= sta
+FLAT_OPENROAD ?= openroad
+
+FLAT_DIR ?= $(CURDIR)/build/flat
+FLAT_CORNERS ?= slow fast
+FLAT_MODES ?= func shift
+FLAT_PARTITIONS ?= u_vrf0 u_vrf1 u_vrf2 u_vrf3
+FLAT_PATHS ?= 20
+FLAT_MIN_ANNOTATED ?= 99.9
+FLAT_FAIL_ON_SLACK ?= 0
+
+# Sessions and threads
+# Each corner and mode is a session of its own, and the sessions share
+# FLAT_CORES between them.
+FLAT_JOBS ?= 4
+FLAT_CORES ?= 4
+FLAT_THREADS = $(shell echo $$(( $(FLAT_CORES) / $(FLAT_JOBS) > 0 ? $(FLAT_CORES) / $(FLAT_JOBS) : 1 )))
+FLAT_TIMEOUT ?= 3600
+
+# Libraries
+# The cell lists are the platform's own for the design's threshold voltages.
+flat_platform = $(filter-out $(1):,$(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk WORK_HOME=$(FLAT_DIR)/platform print-$(1)))
+# The SRAMs have a typical view only, which the SDC derates.
+FLAT_SRAM_LIBS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_256x256.lib)
+FLAT_LIBS_slow ?= $(call flat_platform,WC_NLDM_LIB_FILES) $(FLAT_SRAM_LIBS)
+FLAT_LIBS_fast ?= $(call flat_platform,BC_NLDM_LIB_FILES) $(FLAT_SRAM_LIBS)
+
+FLAT_SDC_func ?= $(CURDIR)/constraints/wcs_top.func.sdc
+FLAT_SDC_shift ?= $(CURDIR)/constraints/wcs_top.shift.sdc
+
+# Netlists and parasitics
+# FLAT_SOURCE picks a set: flow (the final results of both levels), signoff
+# (the layouts and extractions of 'signoff run') or place (the placed top with
+# no parasitics, beside the final partition). Each path can also be given alone.
+FLAT_SOURCE ?= flow
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base
+FLAT_VRF_RESULTS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/base
+FLAT_SIGNOFF_TOP ?= $(CURDIR)/build/signoff/wcs_top
+FLAT_SIGNOFF_VRF ?= $(CURDIR)/build/signoff/wcs_vrf
+FLAT_PLACE_ODB ?= $(FLAT_TOP_RESULTS)/3_place.odb
+FLAT_PLACE_NETLIST ?= $(FLAT_DIR)/wcs_top_place.v
+
+ifeq ($(FLAT_SOURCE),signoff)
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(FLAT_SIGNOFF_TOP)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_SIGNOFF_TOP)/parasitics/FF.spef
+FLAT_VRF_NETLIST ?= $(FLAT_SIGNOFF_VRF)/layout/final.v
+FLAT_VRF_SPEF_slow ?= $(FLAT_SIGNOFF_VRF)/parasitics/SS.spef
+FLAT_VRF_SPEF_fast ?= $(FLAT_SIGNOFF_VRF)/parasitics/FF.spef
+else ifeq ($(FLAT_SOURCE),place)
+FLAT_TOP_NETLIST ?= $(FLAT_PLACE_NETLIST)
+FLAT_NO_TOP_SPEF ?= 1
+else ifneq ($(FLAT_SOURCE),flow)
+$(error FLAT_SOURCE is $(FLAT_SOURCE), not flow, signoff or place)
+endif
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_VRF_NETLIST ?= $(FLAT_VRF_RESULTS)/6_final.v
+FLAT_VRF_SPEF_slow ?= $(FLAT_VRF_RESULTS)/6_final.spef
+FLAT_VRF_SPEF_fast ?= $(FLAT_VRF_RESULTS)/6_final.spef
+
+# With FLAT_NO_TOP_SPEF=1 the top is timed without parasitics, and every
+# report says so.
+FLAT_NO_TOP_SPEF ?= 0
+
+# Netlist of the placed top
+$(FLAT_PLACE_NETLIST): $(FLAT_PLACE_ODB) $(FLAT_SCRIPTS)/place_netlist.tcl
+	@mkdir -p $(@D)
+	FLAT_PLACE_ODB=$< FLAT_PLACE_NETLIST=$@.part $(FLAT_OPENROAD) -no_init -no_splash -threads 1 \
+	  -exit $(FLAT_SCRIPTS)/place_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	mv $@.part $@
+
+# One session
+flat_corner = $(firstword $(subst -, ,$*))
+flat_mode = $(lastword $(subst -, ,$*))
+FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-session-$(corner)-$(mode)))
+
+flat-session-%:
+	@mkdir -p $(FLAT_DIR)/$*
+	@rm -f $(FLAT_DIR)/$*/*.rpt $(FLAT_DIR)/$*/summary.txt $(FLAT_DIR)/$*/figures.txt
+	@echo "flat-timing: $* started, threads=$(FLAT_THREADS), log in $(FLAT_DIR)/$*/sta.log"
+	@FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode) FLAT_OUT=$(FLAT_DIR)/$* \
+	  FLAT_LIBS='$(FLAT_LIBS_$(flat_corner))' FLAT_SDC=$(FLAT_SDC_$(flat_mode)) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_VRF_NETLIST=$(FLAT_VRF_NETLIST) \
+	  FLAT_TOP_SPEF=$(if $(filter 1,$(FLAT_NO_TOP_SPEF)),none,$(FLAT_TOP_SPEF_$(flat_corner))) \
+	  FLAT_VRF_SPEF=$(FLAT_VRF_SPEF_$(flat_corner)) FLAT_PARTITIONS='$(FLAT_PARTITIONS)' \
+	  FLAT_PATHS=$(FLAT_PATHS) FLAT_MIN_ANNOTATED=$(FLAT_MIN_ANNOTATED) FLAT_FAIL_ON_SLACK=$(FLAT_FAIL_ON_SLACK) \
+	  timeout $(FLAT_TIMEOUT) $(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) \
+	  -exit $(FLAT_SCRIPT) > $(FLAT_DIR)/$*/sta.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "FLAT FAIL: no result within $(FLAT_TIMEOUT) s" >> $(FLAT_DIR)/$*/sta.log; \
+	elif [ $$status -eq 0 ] && ! grep -q '^FLAT DONE' $(FLAT_DIR)/$*/sta.log; then \
+	  status=1; echo "FLAT FAIL: the session ended without a result" >> $(FLAT_DIR)/$*/sta.log; \
+	fi; \
+	grep '^FLAT ' $(FLAT_DIR)/$*/sta.log | sed 's/^/$*: /'; \
+	if [ $$status -ne 0 ]; then echo "$*: failed with status $$status, see $(FLAT_DIR)/$*/sta.log"; fi; \
+	exit $$status
+
+# All corners and modes
+# The sessions run under a make of this file alone, since the flow's own
+# Makefile is not safe under -j.
+.PHONY: flat-timing
+flat-timing: $(if $(filter place,$(FLAT_SOURCE)),$(FLAT_PLACE_NETLIST))
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -k -j $(FLAT_JOBS) $(FLAT_SESSIONS); \
+	status=$$?; \
+	{ \
+	  echo "Flat timing of wcs_top: worst and total negative slack, and the offset range of the"; \
+	  echo "partitions' port registers from the mean clock arrival, by corner and mode (ps)"; \
+	  for session in $(FLAT_SESSIONS:flat-session-%=%); do \
+	    cat $(FLAT_DIR)/$$session/figures.txt 2>/dev/null || echo "$$session failed, see $(FLAT_DIR)/$$session/sta.log"; \
+	  done; \
+	  for session in $(FLAT_SESSIONS:flat-session-%=%); do \
+	    if [ -f $(FLAT_DIR)/$$session/summary.txt ]; then echo; echo; cat $(FLAT_DIR)/$$session/summary.txt; fi; \
+	  done; \
+	} > $(FLAT_DIR)/summary.txt; \
+	head -$(words x x $(FLAT_SESSIONS)) $(FLAT_DIR)/summary.txt; \
+	echo "flat-timing: summary in $(FLAT_DIR)/summary.txt"; \
+	exit $$status
+
+# Self-test
+# Each bad input must fail, and for its own reason. The cases run side by side
+# as sessions of the slow corner in func mode.
+FLAT_SELFTEST = $(FLAT_DIR)/selftest
+FLAT_CASES = missing_spef no_partition partitions sparse_spef no_clock core_clock_only constant_ports tight_clock \
+             timeout no_result
+FLAT_CASE_DIR = $(CURDIR)/tests/cases
+
+flat_case_missing_spef = FLAT_VRF_SPEF_slow=$(FLAT_SELFTEST)/absent.spef
+flat_fails_missing_spef = FLAT FAIL: FLAT_VRF_SPEF: no file
+flat_case_no_partition = FLAT_VRF_NETLIST=$(FLAT_CASE_DIR)/flat_no_partition.v
+flat_fails_no_partition = FLAT FAIL: wcs_top did not link
+flat_case_partitions = FLAT_PARTITIONS='u_vrf0 u_vrf1 u_vrf2'
+flat_fails_partitions = FLAT FAIL: wcs_top holds wcs_vrf as {u_vrf0 u_vrf1 u_vrf2 u_vrf3}
+flat_case_sparse_spef = FLAT_VRF_SPEF_slow=$(FLAT_CASE_DIR)/flat_sparse.spef
+flat_fails_sparse_spef = FLAT FAIL: parasitics annotate too few driven nets (u_vrf0
+flat_case_no_clock = FLAT_SDC_func=$(FLAT_CASE_DIR)/flat_no_clock.sdc
+flat_fails_no_clock = FLAT FAIL: no setup check is timed
+flat_case_core_clock_only = FLAT_SDC_func=$(FLAT_CASE_DIR)/flat_core_clock_only.sdc
+flat_fails_core_clock_only = registers have no clock on their active edge
+flat_case_constant_ports = FLAT_SDC_func=$(FLAT_CASE_DIR)/flat_constant_ports.sdc
+flat_fails_constant_ports = FLAT FAIL: no I register of u_vrf0 is found
+flat_case_tight_clock = FLAT_SDC_func=$(FLAT_CASE_DIR)/flat_tight_clock.sdc FLAT_FAIL_ON_SLACK=1
+flat_fails_tight_clock = FLAT FAIL: negative slack
+flat_case_timeout = FLAT_TIMEOUT=5
+flat_fails_timeout = FLAT FAIL: no result within 5 s
+flat_case_no_result = FLAT_SCRIPT=$(FLAT_CASE_DIR)/flat_no_result.tcl
+flat_fails_no_result = FLAT FAIL: the session ended without a result
+
+flat-case-%:
+	! $(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_DIR=$(FLAT_SELFTEST)/$* $(flat_case_$*) flat-session-slow-func
+	grep -qF '$(flat_fails_$*)' $(FLAT_SELFTEST)/$*/slow-func/sta.log
+
+# The reader of the annotation report must refuse a report it does not know.
+flat-case-annotation_report:
+	mkdir -p $(FLAT_SELFTEST)/annotation_report
+	echo 'source $(FLAT_SCRIPTS)/annotation.tcl; read_annotation $(FLAT_CASE_DIR)/flat_annotation_bad.rpt' \
+	  > $(FLAT_SELFTEST)/annotation_report/read.tcl
+	! $(FLAT_STA) -no_init -no_splash -exit $(FLAT_SELFTEST)/annotation_report/read.tcl \
+	  > $(FLAT_SELFTEST)/annotation_report/sta.log 2>&1
+	grep -qF 'flat_annotation_bad.rpt is not understood' $(FLAT_SELFTEST)/annotation_report/sta.log
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(if $(filter place,$(FLAT_SOURCE)),$(FLAT_PLACE_NETLIST))
+	@mkdir -p $(FLAT_SELFTEST)
+	@rm -f $(FLAT_SELFTEST)/absent.spef
+	@$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -k -j $(FLAT_JOBS) flat-case-annotation_report $(FLAT_CASES:%=flat-case-%)
+	@echo "flat-timing-selftest: every bad input failed as expected"

@@ -1,0 +1,105 @@
+# Targets that sign-off does not measure, on the routed databases of both levels
+
+CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+CHECKS_WORK = $(CURDIR)/build/checks
+CHECKS_LOGS = $(CHECKS_WORK)/logs
+CHECKS_OPENROAD = $(OPENROAD) -no_splash -threads 3 -exit
+
+CHECK_VRF_RESULTS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/base
+CHECK_TOP_RESULTS ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base
+CHECK_VRF_ODB ?= $(CHECK_VRF_RESULTS)/6_final.odb
+CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_VRF_SPEF ?= $(CHECK_VRF_RESULTS)/6_final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_TOP_ABSTRACT ?= $(CURDIR)/build/wcs_top/abstract
+
+# Threshold voltage, outline, channels, pins and layers
+.PHONY: check-targets-vrf check-targets-top
+check-targets-vrf:
+	mkdir -p $(CHECKS_LOGS)
+	set -o pipefail; CHECK_ODB=$(abspath $(CHECK_VRF_ODB)) $(CHECKS_OPENROAD) $(CURDIR)/scripts/check_targets.tcl \
+	  2>&1 | tee $(CHECKS_LOGS)/check_targets_vrf.log
+
+check-targets-top:
+	mkdir -p $(CHECKS_LOGS)
+	set -o pipefail; CHECK_ODB=$(abspath $(CHECK_TOP_ODB)) $(CHECKS_OPENROAD) $(CURDIR)/scripts/check_targets.tcl \
+	  2>&1 | tee $(CHECKS_LOGS)/check_targets_top.log
+
+# Clock trees at each mode and corner
+# The clock report runs in the flow's own Makefile, which names each corner's
+# libraries. Every mode and corner is run before the target fails, so that one
+# miss does not hide the other figures.
+CLOCK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CHECKS_WORK) FLOW_VARIANT=base \
+            NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+CLOCK_RUN_VRF = $(CLOCK_RUN) DESIGN_CONFIG=$(CURDIR)/flow/wcs_vrf/config.mk \
+                CLOCK_ODB=$(abspath $(CHECK_VRF_ODB)) CLOCK_SPEF=$(CHECK_VRF_SPEF)
+CLOCK_RUN_TOP = $(CLOCK_RUN) DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk VRF_ABSTRACT=$(CHECK_TOP_ABSTRACT) \
+                CLOCK_ODB=$(abspath $(CHECK_TOP_ODB)) CLOCK_SPEF=$(CHECK_TOP_SPEF)
+
+.PHONY: clock-report-vrf clock-report-top
+clock-report-vrf: CLOCK_LEVEL_RUN = $(CLOCK_RUN_VRF)
+clock-report-top: CLOCK_LEVEL_RUN = $(CLOCK_RUN_TOP)
+clock-report-vrf clock-report-top: clock-report-%:
+	@mkdir -p $(CHECKS_WORK)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(CLOCK_LEVEL_RUN) CLOCK_SDC=$(CURDIR)/constraints/wcs_$*.$$mode.sdc CLOCK_CORNER=$$corner \
+	      CLOCK_REPORT=$(CHECKS_WORK)/clock_wcs_$*_$${mode}_$$corner.rpt \
+	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner || status=1; \
+	  done; \
+	done; \
+	grep -h -e '^clock_report: ' -e '^FAIL: ' $(CHECKS_WORK)/logs/asap7/wcs_$*/base/clock_report_{func,shift}_{slow,fast}.log; \
+	exit $$status
+
+# Instances changed by an ECO
+# Name the frozen and the ECO database of one level, for example
+# make count-changes FROZEN_ODB=build/wcs_vrf/results/asap7/wcs_vrf/base/6_final.odb ECO_ODB=...
+.PHONY: count-changes
+count-changes:
+	mkdir -p $(CHECKS_LOGS)
+	set -o pipefail; FROZEN_ODB=$(abspath $(FROZEN_ODB)) ECO_ODB=$(abspath $(ECO_ODB)) \
+	  $(CHECKS_OPENROAD) $(CURDIR)/scripts/count_changes.tcl 2>&1 | tee $(CHECKS_LOGS)/count_changes.log
+
+# Self-test: every check fails on a bad input, and for its own reason
+# The bad databases are written from the routed partition and the placed top.
+CHECK_BAD_TOP_SOURCE ?= $(CHECK_TOP_RESULTS)/3_place.odb
+CHECKS_BAD = $(CHECKS_WORK)/bad
+
+.PHONY: checks-selftest
+checks-selftest:
+	mkdir -p $(CHECKS_BAD)
+	BAD_SOURCE=$(CHECK_VRF_ODB) BAD_OUTPUT=$(CHECKS_BAD)/check_targets_bad_vrf.odb \
+	  $(CHECKS_OPENROAD) $(CURDIR)/tests/cases/check_targets_bad_vrf.tcl
+	! $(MAKE) --no-print-directory -f $(CHECKS_MK) check-targets-vrf CHECK_VRF_ODB=$(CHECKS_BAD)/check_targets_bad_vrf.odb \
+	  CHECKS_LOGS=$(CHECKS_BAD)
+	grep -q 'FAIL: SLVT share is' $(CHECKS_BAD)/check_targets_vrf.log
+	grep -q 'FAIL: net stray_m7 has a wire on M7' $(CHECKS_BAD)/check_targets_vrf.log
+	BAD_SOURCE=$(CHECK_BAD_TOP_SOURCE) BAD_OUTPUT=$(CHECKS_BAD)/check_targets_bad_top.odb \
+	  $(CHECKS_OPENROAD) $(CURDIR)/tests/cases/check_targets_bad_top.tcl
+	! $(MAKE) --no-print-directory -f $(CHECKS_MK) check-targets-top CHECK_TOP_ODB=$(CHECKS_BAD)/check_targets_bad_top.odb \
+	  CHECKS_LOGS=$(CHECKS_BAD)
+	grep -q 'FAIL: channel between u_vrf0 and u_vrf1 is 16.8' $(CHECKS_BAD)/check_targets_top.log
+	grep -q 'FAIL: port op_valid\[0\] is not on the east face' $(CHECKS_BAD)/check_targets_top.log
+	grep -q 'FAIL: port op_valid\[0\] is on M8' $(CHECKS_BAD)/check_targets_top.log
+	! $(CLOCK_RUN_VRF) CLOCK_SDC=$(CURDIR)/tests/cases/clock_report_tight.sdc CLOCK_CORNER=fast \
+	  CLOCK_REPORT=$(CHECKS_BAD)/clock_report_tight.rpt RUN_LOG_NAME_STEM=clock_report_tight
+	grep -q 'FAIL: .* pins of the core_clk tree are over the slew limit' \
+	  $(CHECKS_WORK)/logs/asap7/wcs_vrf/base/clock_report_tight.log
+	! $(CLOCK_RUN_VRF) CLOCK_SDC=$(CURDIR)/tests/cases/clock_report_no_limit.sdc CLOCK_CORNER=slow \
+	  CLOCK_REPORT=$(CHECKS_BAD)/clock_report_no_limit.rpt RUN_LOG_NAME_STEM=clock_report_no_limit
+	grep -q 'FAIL: the SDC sets no clock-path slew limit on core_clk' \
+	  $(CHECKS_WORK)/logs/asap7/wcs_vrf/base/clock_report_no_limit.log
+	BAD_SOURCE=$(CHECK_VRF_ODB) BAD_OUTPUT=$(CHECKS_BAD)/count_changes_bad_move.odb \
+	  $(CHECKS_OPENROAD) $(CURDIR)/tests/cases/count_changes_bad_move.tcl
+	! $(MAKE) --no-print-directory -f $(CHECKS_MK) count-changes FROZEN_ODB=$(CHECK_VRF_ODB) \
+	  ECO_ODB=$(CHECKS_BAD)/count_changes_bad_move.odb CHECKS_LOGS=$(CHECKS_BAD)
+	grep -q 'FAIL: macro .* changed from fakeram_256x128 at' $(CHECKS_BAD)/count_changes.log
+	grep -q 'FAIL: port issue_valid moved' $(CHECKS_BAD)/count_changes.log
+	! $(MAKE) --no-print-directory -f $(CHECKS_MK) count-changes FROZEN_ODB=$(CHECK_VRF_RESULTS)/3_place.odb \
+	  ECO_ODB=$(CHECK_VRF_RESULTS)/4_cts.odb CHECKS_LOGS=$(CHECKS_BAD)
+	grep -q 'FAIL: .* of instances changed, over 5%' $(CHECKS_BAD)/count_changes.log
+	@echo "checks-selftest: every bad input failed as expected"
