@@ -88,7 +88,9 @@ shows the fix. Rows R2-1 to R2-5 come from a second review of the plan.
        short of the macro's hold on each of 1,104 macro inputs.
      - medium
      - The budget gives D to M its hold: about one delay cell per macro input.
-     - placed and routed hold at FF in every mode (first full pass)
+     - Shown by the routed partition of the first full pass: the 1,104 macro
+       input hold checks pass at FF in both modes, the worst at +4.2 ps
+       (``runs/first-pass.rst``).
    * - DR-10
      - The registers on the top's port paths are the partitions' I and O
        registers, so a late partition clock eats the port budgets.

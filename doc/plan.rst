@@ -308,6 +308,32 @@ about 50 um per rail. The static IR-drop limit of 3% per rail is shared as
 add. Macro power is taken as 2.5 mW for each ``fakeram_256x128`` and 4 mW for
 each ``fakeram7_256x256``.
 
+Clocking
+--------
+
+``core_clk`` enters each partition on the north face and the top in its
+middle region. ``ring_clk`` reaches only the ring stop and the ring side of
+the crossings at the top. Port budgets count from the mean clock arrival at
+the registers of each level, so tree latency is not part of any budget, but
+every register on a port path must arrive within 5% of the period (45.45 ps)
+of that mean at every corner. In a partition those are the I registers, the
+O registers, the swap-in entries and the swap-out data registers, 3,410 of its
+7,384 registers.
+
+The partition's tree is built in two parts. The 27 clock gates are the sinks
+of the first tree, each counted with the insertion delay of the subtree below
+it, and the 472 ungated registers get a second tree that the tree builder
+delays to match. The eight SRAM clock pins are taken off before the tree is
+built and hung on the nearest ungated leaf afterwards, so each SRAM is clocked
+with the D registers beside it. Clock buffers are BUFx12 alone, with clock
+wires estimated on M5, where most of the tree runs. The SDCs limit clock-path
+slew to 100 ps at every corner. Sign-off holds register clock pins to 60 ps at
+the typical corner, which is about the same edge at the slow corner.
+
+The top's tree balances each partition's clock pin, taken with the insertion
+delay that the partition's timing view gives, against the top's own
+registers, and its store SRAMs hang on the register tree as in the partition.
+
 Test
 ----
 
@@ -394,6 +420,16 @@ cycles of phase wait are both covered, and the swap moves a row for every
 free bank cycle. ``SWAP_DEPTH`` is therefore 8, at the top of the range that
 the requirements allow (4 to 8). The cost is 2 x 2 x 256 flops a partition
 over 6 entries, about 1,000 scan flops or 400 um2.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 54c1c00, the last commit that
+changed ``rtl/``. The first full pass through routing and sign-off called for
+no change to it: its misses lie in the clock trees, the repair and the
+layout, not in the logic. Any later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, named in its commit message. The
+kit update is taken as an ECO on the frozen design.
 
 Kit update
 ----------
