@@ -10,10 +10,13 @@ all: place-vrf place-top
 include flow/flow.mk
 include flow/top.mk
 include model/model.mk
+-include tb/scan/scan.mk
+-include flow/flat/flat.mk
+-include scripts/checks.mk
 
-# The top's abstract is taken from the partition's placed database
-$(VRF_RESULTS)/base/3_place.odb:
-	$(MAKE) VRF_VARIANT=base place-vrf
+# The top's views of the partition are taken from its routed database
+$(VRF_RESULTS)/final/6_final.odb $(VRF_RESULTS)/final/6_final.spef &:
+	$(MAKE) VRF_VARIANT=base finish-vrf
 
 # Bench on the RTL, both levels, the way sign-off runs it
 .PHONY: bench mutants
@@ -61,4 +64,41 @@ ci:
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) VRF_VARIANT=ci check-floorplan-vrf check-floorplan-selftest
 	$(MAKE) ci-early-vrf
-	$(MAKE) VRF_ABSTRACT_ODB=$(CI_VRF_ODB) ci-early-top
+	$(MAKE) VRF_ABSTRACT_ODB=$(CI_VRF_ODB) VRF_ABSTRACT_SPEF= ci-early-top
+
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command at
+# each level (the partition first, because the top's levels check reads its
+# report), then the project's own checks. An own check that fails while its
+# name stands in signoff/pending leaves the run open, as the command does.
+OWN_CHECKS = xcheck scan-shift-vrf scan-shift-top flat-timing check-targets-vrf check-targets-top \
+             clock-report-vrf clock-report-top
+
+# Each own check fails on its bad inputs
+.PHONY: own-selftests
+own-selftests:
+	$(MAKE) xcheck-selftest
+	$(MAKE) scan-shift-selftest
+	$(MAKE) checks-selftest
+	$(MAKE) flat-timing-selftest
+
+.PHONY: signoff signoff-build
+signoff-build:
+	$(MAKE) VRF_VARIANT=base finish-vrf
+	$(MAKE) finish-top
+
+signoff: signoff-build
+	mkdir -p build/own-checks
+	status=0; \
+	$(SIGNOFF) run signoff/wcs_vrf.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/wcs_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) own-selftests || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check > build/own-checks/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
+	    echo "OPEN  $$check, listed in signoff/pending (build/own-checks/$$check.log)"; \
+	  else \
+	    echo "FAIL  $$check (build/own-checks/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -47,14 +47,45 @@ VRF_HOLD_MARGIN ?= 5
 cts-vrf: place-vrf
 	$(VRF_ORFS) NUM_CORES=8 FLOW_VARIANT=$(VRF_VARIANT) HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) cts
 
-# Global and detailed route, fill cells, then density fill, final report and GDS
+# Global and detailed route
 # Global route repairs timing again, so it gets the same hold margin as the tree.
+# Its hold repair takes the HB delay cells, which the platform bars with every
+# *xp* cell: with BUFx2 alone it added 3,320 buffers in 14 minutes. The other
+# *xp* cells stay barred.
+VRF_ROUTE_DONT_USE = *x1p*_ASAP7* *xp33*_ASAP7* *xp25*_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *xp75*_ASAP7* \
+                     INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* SDF* ICG* DFFHQx4_ASAP7*
+
 .PHONY: route-vrf finish-vrf
 route-vrf: cts-vrf
-	$(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_VARIANT) HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) route
+	$(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_VARIANT) HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) \
+	  DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)' route
+
+# Repair on the routed partition, second route, fill, final report and GDS
+# The first route is extracted and repaired in a session of its own, which
+# writes the repaired cells with their global route and no detailed wires as
+# the start of the variant final. The stock detailed route then runs there in
+# a fresh session. Routing again in the session that had opened the routed
+# database left thousands of corner-spacing and via-enclosure errors.
+VRF_FINAL_VARIANT = final
+VRF_FINAL = $(VRF_RESULTS)/$(VRF_FINAL_VARIANT)
+VRF_FINAL_DIRS = $(foreach kind,results logs reports objects,$(VRF_WORK)/$(kind)/asap7/wcs_vrf/$(VRF_FINAL_VARIANT))
+VRF_FINAL_ORFS = $(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_FINAL_VARIANT) \
+                 HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)'
+
+$(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/flow/wcs_vrf/route_repair.tcl
+	mkdir -p $(VRF_FINAL_DIRS)
+	cp -rp $(VRF_WORK)/objects/asap7/wcs_vrf/$(VRF_VARIANT)/. $(VRF_WORK)/objects/asap7/wcs_vrf/$(VRF_FINAL_VARIANT)/
+	cp $(VRF_RESULTS)/$(VRF_VARIANT)/5_2_route.odb $(VRF_FINAL)/5_0_first_route.odb
+	cp $(VRF_RESULTS)/$(VRF_VARIANT)/5_1_grt.sdc $(VRF_FINAL)/5_0_first_route.sdc
+	$(VRF_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wcs_vrf/route_repair.tcl RUN_LOG_NAME_STEM=5_0_route_repair
+
+$(VRF_FINAL)/6_final.gds: $(VRF_FINAL)/5_1_grt.odb
+	$(VRF_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(VRF_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds-merged
+	cp $(VRF_FINAL)/6_1_merged.gds $@
 
 finish-vrf: route-vrf
-	$(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_VARIANT) HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(VRF_FINAL)/6_final.gds
 
 # Layout picture of the placed partition
 # The GUI leaves out cells under about a pixel, so the view is drawn at 0.25 um a

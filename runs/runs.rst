@@ -136,3 +136,12 @@ router's total. Each run has a short record in this folder.
      - 0 router violations, but sign-off ``routing`` 3,919 corner spacings and ``drc`` 11,973 V1 enclosures and 1,364 corner spacings
      - 5,540.1 of standard cells and taps without fill (37,042 instances, 58% utilization)
      - ``wcs_vrf-route-3.rst``
+   * - wcs_vrf route 4 (route 3's first route, repaired and routed again in fresh sessions)
+     - repair, detailed route, fill, GDS (extracted parasitics, the flow's report)
+     - -13.79
+     - -39.08
+     - 5 endpoints
+     - 0
+     - 0 router violations; sign-off routing pass, DRC in ``first-pass.rst``
+     - 5,566.6 of standard cells and taps without fill (37,302 instances, 58% utilization)
+     - ``wcs_vrf-route-4.rst``

@@ -8,7 +8,7 @@ CHECKS_WORK = $(CURDIR)/build/checks
 CHECKS_LOGS = $(CHECKS_WORK)/logs
 CHECKS_OPENROAD = $(OPENROAD) -no_splash -threads 3 -exit
 
-CHECK_VRF_RESULTS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/base
+CHECK_VRF_RESULTS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base
 CHECK_VRF_ODB ?= $(CHECK_VRF_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
@@ -57,7 +57,7 @@ clock-report-vrf clock-report-top: clock-report-%:
 
 # Instances changed by an ECO
 # Name the frozen and the ECO database of one level, for example
-# make count-changes FROZEN_ODB=build/wcs_vrf/results/asap7/wcs_vrf/base/6_final.odb ECO_ODB=...
+# make count-changes FROZEN_ODB=build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.odb ECO_ODB=...
 .PHONY: count-changes
 count-changes:
 	mkdir -p $(CHECKS_LOGS)

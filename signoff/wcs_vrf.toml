@@ -3,8 +3,8 @@ design = "designs/wcs_vrf.json"
 
 [files]
 synth = "build/wcs_vrf/results/asap7/wcs_vrf/base/1_2_yosys.v"
-odb = "build/wcs_vrf/results/asap7/wcs_vrf/base/6_final.odb"
-gds = "build/wcs_vrf/results/asap7/wcs_vrf/base/6_final.gds"
+odb = "build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.odb"
+gds = "build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -46,6 +46,20 @@ foreach iterm $::vrf_sram_clock_pins {
   puts "cts_finish: [[$iterm getInst] getName]/clk on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
+# One buffer at the clock pin
+# The port fed two root buffers far apart with 26 fF, which the top's tree would
+# have to drive. A buffer beside the pin takes the whole net, so every register
+# gets the same extra delay.
+set clock_bterm [$block findBTerm clk]
+set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+set pin_x [expr {double([$pin_box xCenter]) / $dbu}]
+set pin_y [expr {double([$pin_box yMin]) / $dbu - 3.0}]
+estimate_parasitics -placement
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$clock_bterm getNet] getName] \
+  -location [list $pin_x $pin_y] \
+  -buffer_name clkbuf_port -net_name clk_port_tree
+detailed_placement
+
 # Constraints against the built tree
 # The port delays take their reference register from the propagated tree only
 # once the SDC is read again with clock_tree_built set.

@@ -20,3 +20,17 @@ foreach iterm $::vrf_sram_clock_pins {
   $iterm disconnect
 }
 puts "cts_prepare: [llength $::vrf_sram_clock_pins] SRAM clock pins taken off [$clock_net getName]"
+
+# Clock gates at x4
+# The wrapper instantiates ICGx1, which drove the first buffer of its subtree
+# with edges of up to 192 ps once routed, and its registers then came 90 ps
+# after the ungated ones. The tree is built around the stronger gate.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts_prepare: $gates clock gates resized to [$gate_master getName]"

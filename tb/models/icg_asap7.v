@@ -12,3 +12,12 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// ICGx4_ASAP7_75t_L, the same gate at the drive that the clock tree stage gives it
+module ICGx4_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_L u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+
+endmodule

@@ -1,0 +1,89 @@
+# wcs_vrf repair on the first detailed route, with extracted parasitics
+
+# The stock flow repairs last at global route, and the routed clock tree then
+# read up to 90 ps away from that estimate. This step extracts the routed
+# design, repairs slew, setup and hold, legalises only new and resized cells,
+# and writes the result with its updated global route and no detailed wires,
+# for the stock detailed route to take up in a session of its own.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_first_route.odb 5_0_first_route.sdc
+
+proc vrf_extract {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+proc vrf_timing_summary {when} {
+  puts "route_repair $when: setup WNS [sta::format_time [sta::worst_slack_cmd max] 2] ps,\
+    TNS [sta::format_time [sta::total_negative_slack_cmd max] 2] ps,\
+    hold WNS [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# The resizer estimates the nets that it changes from the global route, so that
+# source is set first and the extracted values then replace it on every net.
+estimate_parasitics -global_routing
+define_process_corner -ext_model_index 0 X
+vrf_extract 5_2_route_before_repair
+vrf_timing_summary before
+
+# Cells before the repair
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# The HB delay cells are freed for hold, as at the tree stage.
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_design_helper
+repair_timing_helper -setup -max_buffer_percent 5
+repair_timing_helper -hold -max_buffer_percent 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Legalise new and resized cells around the fixed rest
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every signal net is routed again along its updated guides
+# Routing only the nets on changed cells left pins unreached on nets that were
+# not touched (885 connectivity breaks, then a crash in the router).
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr nets
+  }
+}
+puts "route_repair: [llength $changed] new or resized cells, wires of $nets nets taken up"
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
