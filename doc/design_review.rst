@@ -98,8 +98,10 @@ shows the fix. Rows R2-1 to R2-5 come from a second review of the plan.
      - Each partition clocks its I and O registers from a balanced branch,
        and the top's tree balances each partition's clock pin, with its
        insertion delay, against the top's registers.
-     - flat timing across both levels at SS and FF with the port registers'
-       skew (first full pass)
+     - Shown, not met, by the flat timing of the first full pass
+       (``make flat-timing``): the partitions' I and O registers arrive
+       -97.1 to +96.9 ps from the mean of all core registers at SS and
+       -109.0 to +105.7 ps at FF, against 45.45 ps (``runs/first-pass.rst``).
    * - R2-1
      - A fill alone while execution reads bank 0 for 20 cycles: row 1 is
        written before row 0 and returns a credit, so the top sends row 6,

@@ -1,4 +1,4 @@
-# wcs_top physical flow through placement, on the wcs_vrf abstract
+# wcs_top physical flow to GDS, on the routed wcs_vrf partition's abstract
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
@@ -16,19 +16,21 @@ TOP_ORFS = $(TOP_ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk WORK_
 
 # Partition abstract
 # The LEF and one timing view a corner, each view in a session of its own, from
-# the partition's placed database.
+# the routed partition and its extracted parasitics.
 VRF_ABSTRACT_CONFIG ?= $(CURDIR)/flow/wcs_vrf/config.mk
-VRF_ABSTRACT_ODB ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/base/3_place.odb
+VRF_ABSTRACT_ODB ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.odb
+VRF_ABSTRACT_SPEF ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.spef
 VRF_ABSTRACT_SDC ?= $(CURDIR)/constraints/wcs_vrf.func.sdc
 VRF_ABSTRACT_RUN = $(TOP_ORFS_MAKE) DESIGN_CONFIG=$(VRF_ABSTRACT_CONFIG) WORK_HOME=$(TOP_WORK)/abstract-run \
-                   run RUN_SCRIPT=$(CURDIR)/flow/wcs_top/abstract.tcl ABSTRACT_DIR=$(TOP_ABSTRACT) \
-                   ABSTRACT_ODB=$(VRF_ABSTRACT_ODB) ABSTRACT_SDC=$(VRF_ABSTRACT_SDC)
+                   NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/wcs_top/abstract.tcl ABSTRACT_DIR=$(TOP_ABSTRACT) \
+                   ABSTRACT_ODB=$(VRF_ABSTRACT_ODB) ABSTRACT_SPEF=$(VRF_ABSTRACT_SPEF) ABSTRACT_SDC=$(VRF_ABSTRACT_SDC)
 TOP_VRF_VIEWS = $(TOP_ABSTRACT)/wcs_vrf.lef $(addprefix $(TOP_ABSTRACT)/wcs_vrf_,slow.lib typical.lib fast.lib)
 
 .PHONY: abstract-vrf-top
 abstract-vrf-top: $(TOP_VRF_VIEWS)
 
-$(TOP_VRF_VIEWS) &: $(VRF_ABSTRACT_ODB) $(VRF_ABSTRACT_SDC) $(CURDIR)/flow/wcs_top/abstract.tcl
+$(TOP_VRF_VIEWS) &: $(VRF_ABSTRACT_ODB) $(VRF_ABSTRACT_SPEF) $(VRF_ABSTRACT_SDC) $(CURDIR)/constraints/common.sdc \
+                    $(CURDIR)/flow/wcs_top/abstract.tcl
 	$(VRF_ABSTRACT_RUN) CORNER=WC ABSTRACT_CORNER=slow ABSTRACT_LEF=1 RUN_LOG_NAME_STEM=abstract_slow
 	$(VRF_ABSTRACT_RUN) CORNER=TC ABSTRACT_CORNER=typical ABSTRACT_LEF=0 RUN_LOG_NAME_STEM=abstract_typical
 	$(VRF_ABSTRACT_RUN) CORNER=BC ABSTRACT_CORNER=fast ABSTRACT_LEF=0 RUN_LOG_NAME_STEM=abstract_fast
@@ -45,11 +47,69 @@ report-place-top: place-top
 # Setup repair on the placed top, which the stock flow leaves to the clock tree stage
 .PHONY: place-repair-top report-place-repair-top
 place-repair-top: place-top
-	$(TOP_ORFS) do-3_6_place_repair_timing
+	$(TOP_ORFS) place_repair_timing
 
 report-place-repair-top: place-repair-top
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wcs_top/place_report.tcl RUN_LOG_NAME_STEM=place_repair_report \
 	  TOP_REPORT_STAGE=3_6_place_repair_timing
+
+# Clock tree, timing repair after it and its report
+# The stock tree stage reads 3_place.odb, so the repaired placement is copied
+# over it whenever it is newer. The hold margin is given here, because global
+# route repairs again with it.
+TOP_HOLD_MARGIN ?= 10
+TOP_STAGE_ORFS = $(TOP_ORFS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN)
+
+.PHONY: cts-top
+cts-top: place-repair-top
+	if [ ! $(TOP_RESULTS)/3_place.odb -nt $(TOP_RESULTS)/3_6_place_repair_timing.odb ]; then \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; fi
+	$(TOP_STAGE_ORFS) cts
+
+# Global route alone, to judge timing and overflow before detailed routing, then
+# detailed route, fill cells, density fill, final report and GDS. The partition
+# clock trims are set again on the global route, once for each new global route
+# (clock_retrim.tcl rewrites 5_1_grt.odb).
+TOP_ROUTE_ORFS = $(TOP_STAGE_ORFS) NUM_CORES=6
+
+.PHONY: grt-top route-top finish-top
+grt-top: cts-top
+	$(TOP_ROUTE_ORFS) grt
+	if [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_1_grt.retrimmed ]; then \
+	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wcs_top/clock_retrim.tcl RUN_LOG_NAME_STEM=5_1_clock_retrim && \
+	  touch $(TOP_RESULTS)/5_1_grt.retrimmed; fi
+
+route-top: grt-top
+	$(TOP_ROUTE_ORFS) route
+
+finish-top: route-top
+	$(TOP_ROUTE_ORFS) finish
+
+# Clock arrivals and slack at each corner, on the global route and on the
+# extracted final layout
+TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wcs_top/stage_report.tcl
+
+.PHONY: report-grt-top report-final-top
+report-grt-top: grt-top
+	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=grt_report TOP_REPORT_STAGE=5_1_grt TOP_REPORT_PARASITICS=global_routing
+
+report-final-top: finish-top
+	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=final_report TOP_REPORT_STAGE=6_final \
+	  TOP_REPORT_PARASITICS=$(TOP_RESULTS)/6_final.spef
+
+# The clock tree stage reads the partition's insertion delay from its timing
+# view. A view written with an ideal clock has no clock tree paths and must stop
+# the stage.
+TOP_VIEW_TCL = source $(CURDIR)/flow/wcs_top/clock_procs.tcl; \
+               if {[catch {puts [top_view_insertion $(1)]} message]} {puts stderr $$message; exit 1}
+
+.PHONY: view-insertion-selftest-top
+view-insertion-selftest-top:
+	echo '$(call TOP_VIEW_TCL,$(TOP_ABSTRACT)/wcs_vrf_slow.lib)' | tclsh
+	! echo '$(call TOP_VIEW_TCL,$(CURDIR)/tests/cases/top_view_ideal_clock.lib)' | tclsh \
+	  2> $(TOP_WORK)/view_insertion_selftest.log
+	grep -q 'top_view_ideal_clock.lib has no min and max clock tree path on clk' $(TOP_WORK)/view_insertion_selftest.log
+	@echo "view-insertion-selftest-top: the view without clock tree paths failed as expected"
 
 # Global route of the repaired placement, with its congestion map
 .PHONY: route-estimate-top

@@ -3,7 +3,8 @@ design = "designs/wcs_top.json"
 
 [files]
 synth = "build/wcs_top/results/asap7/wcs_top/base/1_2_yosys.v"
-odb = "build/wcs_top/results/asap7/wcs_top/base/3_place.odb"
+odb = "build/wcs_top/results/asap7/wcs_top/base/6_final.odb"
+gds = "build/wcs_top/results/asap7/wcs_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,11 +22,13 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x128"
 
-# The hardened partition, by its abstract from the partition's own database
+# The hardened partition: its abstract and timing views from the routed
+# partition and its extracted parasitics, and its own GDS
 [[macro]]
 name = "wcs_vrf"
 lef = "build/wcs_top/abstract/wcs_vrf.lef"
 lib = { slow = "build/wcs_top/abstract/wcs_vrf_slow.lib", typical = "build/wcs_top/abstract/wcs_vrf_typical.lib", fast = "build/wcs_top/abstract/wcs_vrf_fast.lib" }
+gds = "build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.gds"
 
 # Every port is driven and loaded by a small buffer of the neighbouring block
 [[timing.port]]
@@ -94,3 +97,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops at the floorplan and chains are stitched after placement"
+
+# Crossings between the core and ring clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.ack_toggle", "u_ring_cdc.request_toggle"]
+reason = "the ring handshake's request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ctrl.u_ring_reset_sync.stage1", "u_reset_ctrl.u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_core_reset_sync.stage1", "u_reset_ctrl.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.swap_rst_n", "u_reset_ctrl.u_ring_reset_sync.sync_rst_n"]
+modes = ["func"]
+reason = "each domain's released reset is synchronized into the other domain, which reads it as a status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.snapshot"]
+reason = "the core snapshot is held until the acknowledge toggles, and the ring side copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.payload_write", "u_ring_cdc.payload_home", "u_ring_cdc.payload_data", "u_ring_cdc.payload_address"]
+reason = "the posted write is held from the request toggle until its acknowledge, and the core side takes it only after the synchronized request"

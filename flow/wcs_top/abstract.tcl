@@ -12,40 +12,61 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(ABSTRACT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Before the partition has its clock tree, the clk port drives its clock gates
+# and registers directly.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set has_tree [expr {[llength [$clock_net getITerms]] <= 64}]
+
+# Parasitics
+# A routed partition comes with its extracted SPEF. They are read ahead of the
+# SDC, because the port budgets are counted from the propagated tree's mean
+# arrival, which is measured when the SDC is read.
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set parasitics [file tail $::env(ABSTRACT_SPEF)]
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
 # We keep the SDC's clock, budgets and derates but skip its port drivers, because
 # write_timing_model counts the clock port's driving cell into every arc (about
 # 25 ps of clock-to-output).
+set ::clock_tree_built $has_tree
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(ABSTRACT_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 set lib_file $out/wcs_vrf_$corner.lib
 write_timing_model -library_name wcs_vrf_$corner -cell_name wcs_vrf $lib_file
 
+# Clock tree paths
 # Before the partition has its clock tree, its clock gates drive hundreds of
 # registers each, and the view took their 600 ps at the slow corner as clock
 # tree path. The top then counted every output arc 600 ps early, which hid the
 # drain path's miss. With no tree, both clock tree paths are set to zero, so that
-# the partition's clock is ideal up to its registers, like the top's own.
-set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] > 64} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  set count [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+} \
-    $text {\10.00000\20.00000} text]
-  if {$count != 2} {
-    error "expected two clock tree path arcs in $lib_file, found $count"
-  }
+# the partition's clock is ideal up to its registers, like the top's own. With a
+# tree, the view keeps the insertion delay that the tool writes.
+set file [open $lib_file]
+set text [read $file]
+close $file
+set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([0-9.]+)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([0-9.]+)}
+set insertion [lmap {whole head rise middle fall} [regexp -all -inline $pattern $text] {set rise}]
+if {[llength $insertion] != 2} {
+  error "expected two clock tree path arcs in $lib_file, found [llength $insertion]"
+}
+if {!$has_tree} {
+  regsub -all $pattern $text {\10.00000\30.00000} text
   set file [open $lib_file w]
   puts -nonewline $file $text
   close $file
   utl::info FLW 912 "Abstract $corner: no clock tree in the partition, clock tree paths set to zero"
+} else {
+  utl::info FLW 913 [format "Abstract %s: clock tree paths %.1f and %.1f ps (min and max, rising)" $corner {*}$insertion]
 }
 
 if {$::env(ABSTRACT_LEF)} {
@@ -54,6 +75,6 @@ if {$::env(ABSTRACT_LEF)} {
 
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-utl::info FLW 911 [format "Abstract %s: %s, outline %.3f x %.3f um, %d ports" $corner \
-  [file tail $::env(ABSTRACT_ODB)] [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+utl::info FLW 911 [format "Abstract %s: %s with %s, outline %.3f x %.3f um, %d ports" $corner \
+  [file tail $::env(ABSTRACT_ODB)] $parasitics [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
   [llength [$block getBTerms]]]

@@ -19,8 +19,9 @@ export VERILOG_FILES = $(TOP_RTL) \
                        $(TOP_ROOT)/rtl/common/wcs_sram_256x256.sv
 export SDC_FILE = $(TOP_ROOT)/constraints/wcs_top.func.sdc
 
-# Partition abstract
+# Partition abstract, and the partition's layout for the GDS
 export VRF_ABSTRACT ?= $(TOP_ROOT)/build/wcs_top/abstract
+export VRF_GDS ?= $(TOP_ROOT)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.gds
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(STORE).lef $(VRF_ABSTRACT)/wcs_vrf.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(STORE).lib $(VRF_ABSTRACT)/wcs_vrf_slow.lib
 
@@ -76,8 +77,27 @@ export TOP_SCAN_FIRST = 32
 export TOP_CORE_CHAINS = 4
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/common/scan_enable.tcl
 
+# Clock tree
+# The core tree is built for the top's registers and clock gates alone. The
+# store SRAMs then get leaf buffers of their own on the register tree, and the
+# partitions a branch of their own, balanced against the core registers with
+# the insertion delay of their view (cts_prepare.tcl, cts_finish.tcl). Buffers
+# and wire estimate follow the partition.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers_done.tcl
+
+# Finish
+# The store SRAMs stay empty cells in the GDS, as the kit has no layout for
+# them (the platform's GDS_ALLOW_EMPTY), and the partition's own GDS is merged.
+export ADDITIONAL_GDS = $(VRF_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_rc.tcl

@@ -1,0 +1,51 @@
+# wcs_top clock procedures, shared by the clock tree stage and the stage reports
+
+# Nets of the ungated tree from the clock port down, through buffers and
+# inverters only, so that no SRAM lands behind a clock gate.
+proc top_ungated_clock_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend found {*}[top_ungated_clock_nets [$output getNet]]
+  }
+  return $found
+}
+
+# Arrivals in ps, midway between early and late
+proc top_register_mean {corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend times [dict get $corners $corner]
+  }
+  return [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc top_pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $times core_clk $corner]}]
+}
+proc top_partition_pins {} {
+  return [lsort [get_pins u_vrf*/clk]]
+}
+
+# The view gives the earliest and latest arrival at the partition's registers
+# as the clock tree paths of clk. Their midpoint stands for the mean register.
+proc top_view_insertion {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
+  set found [dict create]
+  foreach {whole kind value} [regexp -all -inline $pattern $text] {
+    dict set found $kind $value
+  }
+  if {[dict size $found] != 2} {
+    error "[file tail $file] has no min and max clock tree path on clk"
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2}]
+}
