@@ -145,3 +145,12 @@ router's total. Each run has a short record in this folder.
      - 0 router violations; sign-off routing pass, DRC in ``first-pass.rst``
      - 5,566.6 of standard cells and taps without fill (37,302 instances, 58% utilization)
      - ``wcs_vrf-route-4.rst``
+   * - wcs_top route 2 (views of wcs_vrf route 4)
+     - clock tree to GDS (extracted parasitics, the flow's report; sign-off in ``first-pass.rst``)
+     - -108.49
+     - -9,582.7
+     - 209 endpoints
+     - 0
+     - 1 router violation (an M6 short at ``u_vrf2``)
+     - 3,931.9 of the top's own standard cells and taps without fill (44,808 instances)
+     - ``wcs_top-route-2.rst``
