@@ -89,7 +89,7 @@ shows the fix. Rows R2-1 to R2-5 come from a second review of the plan.
      - medium
      - The budget gives D to M its hold: about one delay cell per macro input.
      - Shown by the routed partition of the first full pass: the 1,104 macro
-       input hold checks pass at FF in both modes, the worst at +4.2 ps
+       input hold checks pass at FF in both modes, the worst at +4.1 ps
        (``runs/first-pass.rst``).
    * - DR-10
      - The registers on the top's port paths are the partitions' I and O

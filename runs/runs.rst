@@ -154,3 +154,21 @@ router's total. Each run has a short record in this folder.
      - 1 router violation (an M6 short at ``u_vrf2``)
      - 3,931.9 of the top's own standard cells and taps without fill (44,808 instances)
      - ``wcs_top-route-2.rst``
+   * - wcs_top route 1 (views of wcs_vrf route 2)
+     - clock tree to GDS (extracted, one SPEF a corner)
+     - -46.3
+     - -1,279.6
+     - -14.6
+     - 0
+     - 0 router violations
+     - not read (45,926 instances without fill)
+     - ``wcs_top-route-1.rst``
+   * - wcs_top route 3 (route 2 with the partition clock trimmed again on the global route)
+     - clock tree to GDS (extracted, one SPEF a corner)
+     - -108.4
+     - -9,552.1
+     - -34.9
+     - 0
+     - 2 router violations (M6 shorts at ``u_vrf2``)
+     - not read (44,819 instances without fill)
+     - ``wcs_top-route-1.rst``

@@ -49,3 +49,12 @@ proc top_view_insertion {file} {
   }
   return [expr {([dict get $found min] + [dict get $found max]) / 2}]
 }
+
+# Partition gaps as name and ps pairs, for the logs
+proc top_format_gaps {gaps} {
+  set words {}
+  dict for {name gap} $gaps {
+    lappend words $name [format %.1f $gap]
+  }
+  return [join $words]
+}

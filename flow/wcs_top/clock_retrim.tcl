@@ -37,7 +37,7 @@ foreach iterm [$root_net getITerms] {
 set chain [[lindex $core_loads 0] getInst]
 set step [expr {[top_pin_arrival [get_pins [$chain getName]/Y] slow] - [top_pin_arrival [get_pins [$chain getName]/A] slow]}]
 set gaps [top_clock_gaps $insertion]
-puts "clock_retrim: partition gaps on the global route (ps, slow) $gaps, buffer step [format %.1f $step] ps"
+puts "clock_retrim: partition gaps on the global route (ps, slow) [top_format_gaps $gaps], buffer step [format %.1f $step] ps"
 
 # Trim buffers already in front of each partition pin
 set trims {}
@@ -98,6 +98,6 @@ puts "clock_retrim: core tree +$core buffers"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "clock_retrim: partition gaps after (ps, slow) [top_clock_gaps $insertion]"
+puts "clock_retrim: partition gaps after (ps, slow) [top_format_gaps [top_clock_gaps $insertion]]"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

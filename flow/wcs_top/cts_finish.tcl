@@ -128,7 +128,7 @@ proc top_clock_gaps {core_pin core_offset} {
   return $gaps
 }
 set gaps [top_clock_gaps $core_pin $core_offset]
-puts "cts_finish: partition gaps before balancing (ps, slow) $gaps"
+puts "cts_finish: partition gaps before balancing (ps, slow) [top_format_gaps $gaps]"
 
 # A partition whose branch is late moves every register of the core tree later,
 # by buffers between the clock port and the tree. Partitions that are then
@@ -171,7 +171,7 @@ foreach pin [top_partition_pins] {
     set step [expr {$before - [dict get $gaps $name]}]
   }
 }
-puts "cts_finish: partition gaps after balancing (ps, slow) $gaps"
+puts "cts_finish: partition gaps after balancing (ps, slow) [top_format_gaps $gaps]"
 
 # Constraints against the balanced tree
 # The port delays take their reference register from the propagated tree, so

@@ -84,6 +84,10 @@ run one by one, as `runs/first-pass.rst` records.
   `u_vrf2` and `u_vrf3`, and its register comparison with the RTL (`rtl`)
   fails on 37 RTL registers that have no partner in the netlist, most likely
   registers merged in synthesis; neither was studied in this pass.
+- The top's partition clock branch is balanced at the tree and global route
+  but arrives 15 to 65 ps late once extracted, and the balance is made at SS
+  only. A rerun that trims it again on the global route (top route 3) ended
+  at the same setup and hold (`runs/wcs_top-route-1.rst`).
 - The top's detailed route leaves one M6 short against the obstruction of
   `u_vrf2` (`runs/wcs_top-route-2.rst`).
 - The top holds 27,092 cells of its own (and 17,716 taps) against the
