@@ -86,11 +86,19 @@ signoff-build:
 	$(MAKE) VRF_VARIANT=base finish-vrf
 	$(MAKE) finish-top
 
-signoff: signoff-build
+# The partition's sign-off runs beside the top's flow, which needs only the
+# partition's database; the top's sign-off waits for the partition's report.
+# SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
+signoff:
 	mkdir -p build/own-checks
+	$(MAKE) VRF_VARIANT=base finish-vrf
 	status=0; \
-	$(SIGNOFF) run signoff/wcs_vrf.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/wcs_top.toml -j $(JOBS) || status=1; \
+	( $(SIGNOFF) run signoff/wcs_vrf.toml -j $(JOBS) $(SIGNOFF_FLAGS) > build/own-checks/signoff-wcs_vrf.log 2>&1 ) & vrf_job=$$!; \
+	$(MAKE) finish-top || status=1; \
+	wait $$vrf_job || status=1; \
+	cat build/own-checks/signoff-wcs_vrf.log; \
+	$(SIGNOFF) run signoff/wcs_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-selftests || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check > build/own-checks/$$check.log 2>&1; then \

@@ -1,3 +1,4 @@
+patience = 3
 include = ["signoff/wcs_top.limits.toml", "flow/wcs_top/power_sources.toml"]
 design = "designs/wcs_top.json"
 
