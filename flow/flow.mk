@@ -65,7 +65,9 @@ route-vrf: cts-vrf
 # writes the repaired cells with their global route and no detailed wires as
 # the start of the variant final. The stock detailed route then runs there in
 # a fresh session. Routing again in the session that had opened the routed
-# database left thousands of corner-spacing and via-enclosure errors.
+# database left thousands of corner-spacing and via-enclosure errors. The GDS
+# merge's technology file is written in the variant itself: the first route's
+# variant never reaches its GDS, so a clean checkout has none to copy.
 VRF_FINAL_VARIANT = final
 VRF_FINAL = $(VRF_RESULTS)/$(VRF_FINAL_VARIANT)
 VRF_FINAL_DIRS = $(foreach kind,results logs reports objects,$(VRF_WORK)/$(kind)/asap7/wcs_vrf/$(VRF_FINAL_VARIANT))
@@ -81,7 +83,7 @@ $(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/fl
 
 $(VRF_FINAL)/6_final.gds: $(VRF_FINAL)/5_1_grt.odb
 	$(VRF_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(VRF_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds-merged
+	$(VRF_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
 	cp $(VRF_FINAL)/6_1_merged.gds $@
 
 finish-vrf: route-vrf
