@@ -50,9 +50,13 @@ module wcs_context_table (
   localparam logic [1:0] SAVED    = 2'd2;
   localparam logic [1:0] FILLING  = 2'd3;
 
-  logic [1:0] state [16];
-  logic [5:0] wave [16];
-  logic [1:0] home [16];
+  // Packed, so that synthesis keeps one register for each bit under its own
+  // name. As unpacked arrays they were inferred as memories, whose mapping
+  // regrouped and renamed the flip-flops, and the register comparison of the
+  // final netlist with the RTL then left them unmatched.
+  logic [15:0][1:0] state;
+  logic [15:0][5:0] wave;
+  logic [15:0][1:0] home;
 
   function automatic logic [2:0] lowest_of8(input logic [7:0] bits);
     lowest_of8 = 3'd0;
