@@ -68,18 +68,18 @@ route-vrf: cts-vrf
 # database left thousands of corner-spacing and via-enclosure errors. The GDS
 # merge's technology file is written in the variant itself: the first route's
 # variant never reaches its GDS, so a clean checkout has none to copy.
-VRF_FINAL_VARIANT = final
+VRF_FINAL_VARIANT ?= final
 VRF_FINAL = $(VRF_RESULTS)/$(VRF_FINAL_VARIANT)
 VRF_FINAL_DIRS = $(foreach kind,results logs reports objects,$(VRF_WORK)/$(kind)/asap7/wcs_vrf/$(VRF_FINAL_VARIANT))
 VRF_FINAL_ORFS = $(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_FINAL_VARIANT) \
                  HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)'
 
-$(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/flow/wcs_vrf/route_repair.tcl
+$(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl
 	mkdir -p $(VRF_FINAL_DIRS)
 	cp -rp $(VRF_WORK)/objects/asap7/wcs_vrf/$(VRF_VARIANT)/. $(VRF_WORK)/objects/asap7/wcs_vrf/$(VRF_FINAL_VARIANT)/
 	cp $(VRF_RESULTS)/$(VRF_VARIANT)/5_2_route.odb $(VRF_FINAL)/5_0_first_route.odb
 	cp $(VRF_RESULTS)/$(VRF_VARIANT)/5_1_grt.sdc $(VRF_FINAL)/5_0_first_route.sdc
-	$(VRF_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wcs_vrf/route_repair.tcl RUN_LOG_NAME_STEM=5_0_route_repair
+	$(VRF_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_0_route_repair
 
 $(VRF_FINAL)/6_final.gds: $(VRF_FINAL)/5_1_grt.odb
 	$(VRF_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -23,7 +23,14 @@ VRF_ABSTRACT_SPEF ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final
 VRF_ABSTRACT_SDC ?= $(CURDIR)/constraints/wcs_vrf.func.sdc
 VRF_ABSTRACT_RUN = $(TOP_ORFS_MAKE) DESIGN_CONFIG=$(VRF_ABSTRACT_CONFIG) WORK_HOME=$(TOP_WORK)/abstract-run \
                    NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/wcs_top/abstract.tcl ABSTRACT_DIR=$(TOP_ABSTRACT) \
-                   ABSTRACT_ODB=$(VRF_ABSTRACT_ODB) ABSTRACT_SPEF=$(VRF_ABSTRACT_SPEF) ABSTRACT_SDC=$(VRF_ABSTRACT_SDC)
+                   ABSTRACT_ODB=$(VRF_ABSTRACT_ODB) ABSTRACT_SPEF=$(VRF_ABSTRACT_SPEF) ABSTRACT_SDC=$(VRF_ABSTRACT_SDC) \
+                   ABSTRACT_SUPPLY_PITCH=$(TOP_M7_PITCH) ABSTRACT_SUPPLY_CUTS='$(VRF_SUPPLY_CUTS)'
+# The top's M7 straps (flow/wcs_top/pdn.tcl) run every 10.8 um for each net; over
+# the partitions, whose x origin is 8.016 um, VDD straps stand at 1.164 um and
+# VSS straps at 6.564 um (plus multiples of 10.8) in the partition's x. Each
+# supply's strap pieces are cut under the other net's straps.
+TOP_M7_PITCH = 10.8
+VRF_SUPPLY_CUTS = VDD 6.564 VSS 1.164
 TOP_VRF_VIEWS = $(TOP_ABSTRACT)/wcs_vrf.lef $(addprefix $(TOP_ABSTRACT)/wcs_vrf_,slow.lib typical.lib fast.lib)
 
 .PHONY: abstract-vrf-top
@@ -82,8 +89,38 @@ grt-top: cts-top
 route-top: grt-top
 	$(TOP_ROUTE_ORFS) route
 
+# Repair on the routed top, second route, fill, final report and GDS
+# As in the partition: the first route is extracted and repaired in a session
+# of its own (flow/common/route_repair.tcl), which writes the repaired cells
+# with their global route and no detailed wires as the start of the variant
+# final, and the stock detailed route runs there in a fresh session. The top's
+# layer settings for global routing (M8 open at zero capacity, so that M7 stays
+# free over the partitions) are set around the repair's incremental global
+# route. Setup repair keeps the existing buffers: removing one merged two nets
+# of which the incremental global route held only one (GRT-0013). The GDS
+# merge's technology file is written in the variant itself.
+TOP_FINAL_VARIANT ?= final
+TOP_FINAL = $(TOP_WORK)/results/asap7/wcs_top/$(TOP_FINAL_VARIANT)
+TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/wcs_top/$(TOP_FINAL_VARIANT))
+TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
+                 ROUTE_REPAIR_PRE_TCL=$(CURDIR)/flow/wcs_top/route_layers.tcl \
+                 ROUTE_REPAIR_POST_TCL=$(CURDIR)/flow/wcs_top/route_layers_done.tcl \
+                 SKIP_BUFFER_REMOVAL=1
+
+$(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl
+	mkdir -p $(TOP_FINAL_DIRS)
+	cp -rp $(TOP_WORK)/objects/asap7/wcs_top/base/. $(TOP_WORK)/objects/asap7/wcs_top/$(TOP_FINAL_VARIANT)/
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_FINAL)/5_0_first_route.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FINAL)/5_0_first_route.sdc
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_0_route_repair
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_1_grt.odb
+	$(TOP_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
+	cp $(TOP_FINAL)/6_1_merged.gds $@
+
 finish-top: route-top
-	$(TOP_ROUTE_ORFS) finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_FINAL)/6_final.gds
 
 # Clock arrivals and slack at each corner, on the global route and on the
 # extracted final layout
@@ -94,8 +131,8 @@ report-grt-top: grt-top
 	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=grt_report TOP_REPORT_STAGE=5_1_grt TOP_REPORT_PARASITICS=global_routing
 
 report-final-top: finish-top
-	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=final_report TOP_REPORT_STAGE=6_final \
-	  TOP_REPORT_PARASITICS=$(TOP_RESULTS)/6_final.spef
+	$(TOP_STAGE_REPORT) FLOW_VARIANT=$(TOP_FINAL_VARIANT) RUN_LOG_NAME_STEM=final_report TOP_REPORT_STAGE=6_final \
+	  TOP_REPORT_PARASITICS=$(TOP_FINAL)/6_final.spef
 
 # The clock tree stage reads the partition's insertion delay from its timing
 # view. A view written with an ideal clock has no clock tree paths and must stop

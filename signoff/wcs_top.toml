@@ -4,8 +4,8 @@ design = "designs/wcs_top.json"
 
 [files]
 synth = "build/wcs_top/results/asap7/wcs_top/base/1_2_yosys.v"
-odb = "build/wcs_top/results/asap7/wcs_top/base/6_final.odb"
-gds = "build/wcs_top/results/asap7/wcs_top/base/6_final.gds"
+odb = "build/wcs_top/results/asap7/wcs_top/final/6_final.odb"
+gds = "build/wcs_top/results/asap7/wcs_top/final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -40,11 +40,11 @@ FLAT_SDC_shift ?= $(CURDIR)/constraints/wcs_top.shift.sdc
 # (the layouts and extractions of 'signoff run') or place (the placed top with
 # no parasitics, beside the final partition). Each path can also be given alone.
 FLAT_SOURCE ?= flow
-FLAT_TOP_RESULTS ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/final
 FLAT_VRF_RESULTS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final
 FLAT_SIGNOFF_TOP ?= $(CURDIR)/build/signoff/wcs_top
 FLAT_SIGNOFF_VRF ?= $(CURDIR)/build/signoff/wcs_vrf
-FLAT_PLACE_ODB ?= $(FLAT_TOP_RESULTS)/3_place.odb
+FLAT_PLACE_ODB ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base/3_place.odb
 FLAT_PLACE_NETLIST ?= $(FLAT_DIR)/wcs_top_place.v
 
 ifeq ($(FLAT_SOURCE),signoff)

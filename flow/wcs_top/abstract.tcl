@@ -69,8 +69,64 @@ if {!$has_tree} {
   utl::info FLW 913 [format "Abstract %s: clock tree paths %.1f and %.1f ps (min and max, rising)" $corner {*}$insertion]
 }
 
+# Supply straps in pieces
+# The static IR analysis puts the current of a macro's supply pin shape at the
+# middle of that shape. Written whole, each 271 um M6 strap of the partition
+# took its share of the partition's current at x = 137 um, 0.9 to 6.3 um from
+# the nearest top M7 strap of its net, and 21 of the 24.7 mV of VDD drop at the
+# top lay in that stretch of the partition's own strap (top route 2). In the
+# layout the partition's cells draw their current all along the strap through
+# its own grid, whose drop the partition's run measures. So each strap is
+# written as pieces of one M7 pitch, with the same metal, cut midway between
+# two top straps of its own net (where the other net's strap crosses), so that
+# no via array of the top's grid straddles a cut. ABSTRACT_SUPPLY_CUTS names,
+# for each supply, the first cut in the partition's x coordinates.
+proc abstract_split_supplies {lef pitch cuts} {
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set net ""
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)\s*$} $line -> name] && [dict exists $cuts $name]} {
+      set net $name
+    } elseif {$net ne "" && [regexp "^\\s*END $net\\s*\$" $line]} {
+      set net ""
+    }
+    if {$net ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]
+        && $x2 - $x1 > $pitch} {
+      set first [dict get $cuts $net]
+      set start $x1
+      set k [expr {int(ceil(($x1 - $first) / $pitch))}]
+      while {1} {
+        set cut [expr {$first + $k * $pitch}]
+        if {$cut >= $x2 - 1e-6} break
+        if {$cut > $start + 1e-6} {
+          lappend out [format "%sRECT  %.3f %s %.3f %s ;" $indent $start $y1 $cut $y2]
+          incr pieces
+          set start $cut
+        }
+        incr k
+      }
+      lappend out [format "%sRECT  %.3f %s %.3f %s ;" $indent $start $y1 $x2 $y2]
+      incr pieces
+      continue
+    }
+    lappend out $line
+  }
+  if {$pieces == 0} {
+    error "abstract: no supply strap of [dict keys $cuts] found in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  utl::info FLW 914 "Abstract: supply straps written as $pieces pieces of at most $pitch um"
+}
+
 if {$::env(ABSTRACT_LEF)} {
   write_abstract_lef -bloat_occupied_layers $out/wcs_vrf.lef
+  abstract_split_supplies $out/wcs_vrf.lef $::env(ABSTRACT_SUPPLY_PITCH) $::env(ABSTRACT_SUPPLY_CUTS)
 }
 
 set dbu [$block getDbUnitsPerMicron]

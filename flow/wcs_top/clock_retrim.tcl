@@ -58,6 +58,11 @@ foreach partition [dict keys $gaps] {
 }
 
 global_route -start_incremental
+# The detailed placer's grid is built before the first buffer goes in: without
+# it, insert_buffer stopped with a floating-point exception while placing its
+# buffer (dpl::Opendp::pointOffMacro). The placement is legal already, so this
+# moves nothing.
+detailed_placement
 set port_box [[$block findBTerm clk] getBBox]
 set port_location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMin]) / $dbu - 2}]]
 for {set i 0} {$i < $core} {incr i} {

@@ -1,7 +1,7 @@
 # Scan shift simulation of the final netlists and its self-test
 
 SCAN_VRF_NETLIST ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.v
-SCAN_TOP_NETLIST ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base/6_final.v
+SCAN_TOP_NETLIST ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/final/6_final.v
 SCAN_BUILD ?= $(CURDIR)/build/scan
 SCAN_SHIFT = tb/scan/scan_shift.sh
 

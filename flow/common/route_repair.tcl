@@ -1,14 +1,16 @@
-# wcs_vrf repair on the first detailed route, with extracted parasitics
+# Repair on the first detailed route, with extracted parasitics (both levels)
 
-# The stock flow repairs last at global route, and the routed clock tree then
-# read up to 90 ps away from that estimate. This step extracts the routed
-# design, repairs slew, setup and hold, legalises only new and resized cells,
-# and writes the result with its updated global route and no detailed wires,
-# for the stock detailed route to take up in a session of its own.
+# The stock flow repairs last at global route, and the routed clock tree of the
+# partition then read up to 90 ps away from that estimate. This step extracts
+# the routed design, repairs slew, setup and hold, legalises only new and
+# resized cells, and writes the result with its updated global route and no
+# detailed wires, for the stock detailed route to take up in a session of its
+# own. ROUTE_REPAIR_PRE_TCL and ROUTE_REPAIR_POST_TCL, where set, are sourced
+# around the incremental global route (the top's layer settings).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_first_route.odb 5_0_first_route.sdc
 
-proc vrf_extract {name} {
+proc route_repair_extract {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -18,7 +20,7 @@ proc vrf_extract {name} {
   file delete $spef
 }
 
-proc vrf_timing_summary {when} {
+proc route_repair_summary {when} {
   puts "route_repair $when: setup WNS [sta::format_time [sta::worst_slack_cmd max] 2] ps,\
     TNS [sta::format_time [sta::total_negative_slack_cmd max] 2] ps,\
     hold WNS [sta::format_time [sta::worst_slack_cmd min] 2] ps"
@@ -32,8 +34,8 @@ set_propagated_clock [all_clocks]
 # source is set first and the extracted values then replace it on every net.
 estimate_parasitics -global_routing
 define_process_corner -ext_model_index 0 X
-vrf_extract 5_2_route_before_repair
-vrf_timing_summary before
+route_repair_extract 5_2_route_before_repair
+route_repair_summary before
 
 # Cells before the repair
 set masters_before [dict create]
@@ -43,6 +45,9 @@ foreach inst [$block getInsts] {
 
 # Repair
 # The HB delay cells are freed for hold, as at the tree stage.
+if {[info exists ::env(ROUTE_REPAIR_PRE_TCL)] && $::env(ROUTE_REPAIR_PRE_TCL) ne ""} {
+  source $::env(ROUTE_REPAIR_PRE_TCL)
+}
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design_helper
@@ -74,6 +79,9 @@ check_placement -verbose
 # Routing only the nets on changed cells left pins unreached on nets that were
 # not touched (885 connectivity breaks, then a crash in the router).
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+if {[info exists ::env(ROUTE_REPAIR_POST_TCL)] && $::env(ROUTE_REPAIR_POST_TCL) ne ""} {
+  source $::env(ROUTE_REPAIR_POST_TCL)
+}
 set nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
