@@ -70,8 +70,8 @@ ci:
 # each level (the partition first, because the top's levels check reads its
 # report), then the project's own checks. An own check that fails while its
 # name stands in signoff/pending leaves the run open, as the command does.
-OWN_CHECKS = xcheck scan-shift-vrf scan-shift-top flat-timing check-targets-vrf check-targets-top \
-             clock-report-vrf clock-report-top
+OWN_CHECKS = xcheck scan-shift-vrf scan-shift-top scan-inputs-vrf scan-inputs-top flat-timing \
+             check-targets-vrf check-targets-top clock-report-vrf clock-report-top
 
 # Each own check fails on its bad inputs
 .PHONY: own-selftests

@@ -76,6 +76,13 @@ set_input_delay {*}$ring_outside -max 100 [get_ports {scan_in[36]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[36]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[36]}]
+# No setup check from the scan inputs in this mode. With scan_en held at 0 each
+# scan flop takes D, and a scan input reaches nothing but SI pins of scan flops
+# whose SE comes from scan_en (at the top, through the partitions' scan_in pins):
+# make scan-inputs-top and make scan-inputs-vrf prove that on the final
+# netlists. The north scan ports are up to 700 um from the chain heads in
+# u_vrf0, which no 909 ps path reaches at SS; hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
 
 # Resets
 # rst_n and ring_rst_n are asserted with no relation to either clock and reach

@@ -308,6 +308,14 @@ about 50 um per rail. The static IR-drop limit of 3% per rail is shared as
 add. Macro power is taken as 2.5 mW for each ``fakeram_256x128`` and 4 mW for
 each ``fakeram7_256x256``.
 
+The partition's abstract gives each of its M6 supply straps as pieces of one
+M7 pitch (10.8 um), with the same metal, cut under the other net's top
+straps. The static analysis puts the current of a macro's supply pin shape
+at the middle of that shape, and with whole 271 um straps 21 of the 24.7 mV of
+the top's worst VDD drop fell on the few microns of partition strap between
+that point and the nearest top strap (top route 2), where the partition's
+cells in fact draw their current all along the strap.
+
 Clocking
 --------
 
@@ -344,6 +352,16 @@ Scan flops (``SDFHx1``, output QN only) replace plain flops by script, and
 chains are stitched by location after placement. Clock gates are ``ICGx1``
 with SE tied to ``scan_en``, so they are transparent while shifting. No chain
 ends on a synchronizer's first stage.
+
+In the top's ``func`` mode the scan inputs carry no setup check
+(``set_false_path -setup``, with its reason in the SDC): the chains' heads in
+``u_vrf0`` lie up to 700 um from the north scan ports, and with ``scan_en``
+at 0 no value on a scan input reaches a register. The project's own check
+``make scan-inputs-vrf`` and ``make scan-inputs-top`` proves the second half
+on the final netlists: every scan input ends, through buffers alone, on SI
+pins of scan flops whose SE is ``scan_en``, or at the top on a partition's
+scan inputs. Hold from the scan inputs stays checked, and in ``shift`` every
+scan path is timed on the 10 ns clock.
 
 Budgets
 -------
@@ -430,6 +448,16 @@ no change to it: its misses lie in the clock trees, the repair and the
 layout, not in the logic. Any later change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit message. The
 kit update is taken as an ECO on the frozen design.
+
+Changes since the freeze:
+
+- The context table's ``state``, ``wave`` and ``home`` arrays are packed
+  (``rtl/top/wcs_context_table.sv``). Unpacked, synthesis inferred them as
+  memories and its memory mapping regrouped and renamed their flip-flops
+  (``wave[0][0]`` to ``wave[0][47]`` for eight contexts), and sign-off's
+  register comparison of the top with the RTL (``rtl``) then left 37 RTL
+  registers without a partner and 1,025 next states unproved
+  (``runs/first-pass.rst``). The behaviour is the same; the bench passes.
 
 Kit update
 ----------

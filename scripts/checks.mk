@@ -9,7 +9,7 @@ CHECKS_LOGS = $(CHECKS_WORK)/logs
 CHECKS_OPENROAD = $(OPENROAD) -no_splash -threads 3 -exit
 
 CHECK_VRF_RESULTS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final
-CHECK_TOP_RESULTS ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base
+CHECK_TOP_RESULTS ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/final
 CHECK_VRF_ODB ?= $(CHECK_VRF_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_VRF_SPEF ?= $(CHECK_VRF_RESULTS)/6_final.spef
@@ -27,6 +27,19 @@ check-targets-top:
 	mkdir -p $(CHECKS_LOGS)
 	set -o pipefail; CHECK_ODB=$(abspath $(CHECK_TOP_ODB)) $(CHECKS_OPENROAD) $(CURDIR)/scripts/check_targets.tcl \
 	  2>&1 | tee $(CHECKS_LOGS)/check_targets_top.log
+
+# Scan inputs reach only scan data pins (the proof behind the top's functional
+# false path from the scan inputs)
+.PHONY: scan-inputs-vrf scan-inputs-top
+scan-inputs-vrf:
+	mkdir -p $(CHECKS_LOGS)
+	set -o pipefail; CHECK_ODB=$(abspath $(CHECK_VRF_ODB)) $(CHECKS_OPENROAD) $(CURDIR)/scripts/scan_inputs.tcl \
+	  2>&1 | tee $(CHECKS_LOGS)/scan_inputs_vrf.log
+
+scan-inputs-top:
+	mkdir -p $(CHECKS_LOGS)
+	set -o pipefail; CHECK_ODB=$(abspath $(CHECK_TOP_ODB)) $(CHECKS_OPENROAD) $(CURDIR)/scripts/scan_inputs.tcl \
+	  2>&1 | tee $(CHECKS_LOGS)/scan_inputs_top.log
 
 # Clock trees at each mode and corner
 # The clock report runs in the flow's own Makefile, which names each corner's
@@ -66,7 +79,7 @@ count-changes:
 
 # Self-test: every check fails on a bad input, and for its own reason
 # The bad databases are written from the routed partition and the placed top.
-CHECK_BAD_TOP_SOURCE ?= $(CHECK_TOP_RESULTS)/3_place.odb
+CHECK_BAD_TOP_SOURCE ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base/3_place.odb
 CHECKS_BAD = $(CHECKS_WORK)/bad
 
 .PHONY: checks-selftest
@@ -102,4 +115,9 @@ checks-selftest:
 	! $(MAKE) --no-print-directory -f $(CHECKS_MK) count-changes FROZEN_ODB=$(CHECK_VRF_RESULTS)/3_place.odb \
 	  ECO_ODB=$(CHECK_VRF_RESULTS)/4_cts.odb CHECKS_LOGS=$(CHECKS_BAD)
 	grep -q 'FAIL: .* of instances changed, over 5%' $(CHECKS_BAD)/count_changes.log
+	BAD_SOURCE=$(CHECK_VRF_ODB) BAD_OUTPUT=$(CHECKS_BAD)/scan_inputs_bad.odb \
+	  $(CHECKS_OPENROAD) $(CURDIR)/tests/cases/scan_inputs_bad.tcl
+	! $(MAKE) --no-print-directory -f $(CHECKS_MK) scan-inputs-vrf CHECK_VRF_ODB=$(CHECKS_BAD)/scan_inputs_bad.odb \
+	  CHECKS_LOGS=$(CHECKS_BAD)
+	grep -q 'FAIL: scan_in\[0\] reaches .*/D (SDFH' $(CHECKS_BAD)/scan_inputs_vrf.log
 	@echo "checks-selftest: every bad input failed as expected"
