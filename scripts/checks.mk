@@ -79,7 +79,10 @@ count-changes:
 
 # Self-test: every check fails on a bad input, and for its own reason
 # The bad databases are written from the routed partition and the placed top.
+# The placed and tree stages live in each level's first variant: the variant
+# final starts from the first route.
 CHECK_BAD_TOP_SOURCE ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base/3_place.odb
+CHECK_VRF_STAGES ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/base
 CHECKS_BAD = $(CHECKS_WORK)/bad
 
 .PHONY: checks-selftest
@@ -112,8 +115,8 @@ checks-selftest:
 	  ECO_ODB=$(CHECKS_BAD)/count_changes_bad_move.odb CHECKS_LOGS=$(CHECKS_BAD)
 	grep -q 'FAIL: macro .* changed from fakeram_256x128 at' $(CHECKS_BAD)/count_changes.log
 	grep -q 'FAIL: port issue_valid moved' $(CHECKS_BAD)/count_changes.log
-	! $(MAKE) --no-print-directory -f $(CHECKS_MK) count-changes FROZEN_ODB=$(CHECK_VRF_RESULTS)/3_place.odb \
-	  ECO_ODB=$(CHECK_VRF_RESULTS)/4_cts.odb CHECKS_LOGS=$(CHECKS_BAD)
+	! $(MAKE) --no-print-directory -f $(CHECKS_MK) count-changes FROZEN_ODB=$(CHECK_VRF_STAGES)/3_place.odb \
+	  ECO_ODB=$(CHECK_VRF_STAGES)/4_cts.odb CHECKS_LOGS=$(CHECKS_BAD)
 	grep -q 'FAIL: .* of instances changed, over 5%' $(CHECKS_BAD)/count_changes.log
 	BAD_SOURCE=$(CHECK_VRF_ODB) BAD_OUTPUT=$(CHECKS_BAD)/scan_inputs_bad.odb \
 	  $(CHECKS_OPENROAD) $(CURDIR)/tests/cases/scan_inputs_bad.tcl

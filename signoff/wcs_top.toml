@@ -134,3 +134,10 @@ reason = "the core snapshot is held until the acknowledge toggles, and the ring 
 scheme = "qualified"
 from = ["u_ring_cdc.payload_write", "u_ring_cdc.payload_home", "u_ring_cdc.payload_data", "u_ring_cdc.payload_address"]
 reason = "the posted write is held from the request toggle until its acknowledge, and the core side takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_vrf*.scan_in"]
+modes = ["func"]
+reason = "in func the scan inputs stand still with scan_en at 0, and reach only SI pins of scan flops on scan_en (make scan-inputs-top and scan-inputs-vrf); the SDC takes their setup check off, which makes them read as asynchronous"

@@ -142,7 +142,7 @@ flat_fails_no_partition = FLAT FAIL: wcs_top did not link
 flat_case_partitions = FLAT_PARTITIONS='u_vrf0 u_vrf1 u_vrf2'
 flat_fails_partitions = FLAT FAIL: wcs_top holds wcs_vrf as {u_vrf0 u_vrf1 u_vrf2 u_vrf3}
 flat_case_sparse_spef = FLAT_VRF_SPEF_slow=$(FLAT_CASE_DIR)/flat_sparse.spef
-flat_fails_sparse_spef = FLAT FAIL: parasitics annotate too few driven nets (u_vrf0
+flat_fails_sparse_spef = FLAT FAIL: parasitics annotate too few driven nets
 flat_case_no_clock = FLAT_SDC_func=$(FLAT_CASE_DIR)/flat_no_clock.sdc
 flat_fails_no_clock = FLAT FAIL: no setup check is timed
 flat_case_core_clock_only = FLAT_SDC_func=$(FLAT_CASE_DIR)/flat_core_clock_only.sdc
