@@ -101,7 +101,10 @@ shows the fix. Rows R2-1 to R2-5 come from a second review of the plan.
      - Shown, not met, by the flat timing of the first full pass
        (``make flat-timing``): the partitions' I and O registers arrive
        -97.1 to +96.9 ps from the mean of all core registers at SS and
-       -109.0 to +105.7 ps at FF, against 45.45 ps (``runs/first-pass.rst``).
+       -109.0 to +105.7 ps at FF, against 45.45 ps (``runs/first-pass.rst``);
+       on top route 4, -82.2 to +90.7 ps at SS and -80.1 to +89.1 ps at FF
+       (``runs/wcs_top-route-4.rst``). The cause inside the partition is in
+       ``runs/wcs_vrf-cts-explore-2.rst``.
    * - R2-1
      - A fill alone while execution reads bank 0 for 20 cycles: row 1 is
        written before row 0 and returns a credit, so the top sends row 6,

@@ -172,3 +172,30 @@ router's total. Each run has a short record in this folder.
      - 2 router violations (M6 shorts at ``u_vrf2``)
      - not read (44,819 instances without fill)
      - ``wcs_top-route-1.rst``
+   * - wcs_top route 3 with a repair round on its routed database (trial, before the changes of route 4)
+     - repair, second detailed route, fill, GDS (extracted parasitics, the flow's report)
+     - -80.9
+     - -1,315.7
+     - 16 endpoints
+     - 0
+     - 0 router violations
+     - not read
+     - ``wcs_top-route-4.rst``
+   * - wcs_top route 4 (views of wcs_vrf route 4 with strap pieces; packed context table; scan inputs without setup check in ``func``; repair on the routed database)
+     - clock tree to GDS (extracted parasitics, the flow's report; sign-off in ``wcs_top-route-4.rst``)
+     - -24.4
+     - -151.0
+     - 6 endpoints
+     - 0
+     - 0 router violations (both routes)
+     - not read
+     - ``wcs_top-route-4.rst``
+   * - make signoff from a clean checkout of 3a9b1f1 (wcs_vrf as route 4; wcs_top as route 3)
+     - both levels to GDS, sign-off at each level, own checks
+     - wcs_vrf -13.79; wcs_top -101.0
+     - wcs_vrf -39.08; wcs_top -7,474.0
+     - wcs_top 143 endpoints
+     - 0
+     - wcs_vrf 0; wcs_top 1 router violation
+     - not read
+     - ``clean-pass.rst``

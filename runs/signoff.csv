@@ -3,19 +3,19 @@ wcs_top,bench_read_latency,5
 wcs_top,bench_swap_cycles,141
 wcs_top,bench_swap_cycles_one_bank,138
 wcs_top,bench_swap_cycles_two_in_10,171
-wcs_top,cell_area_um2,3415.31
+wcs_top,cell_area_um2,3353.6
 wcs_top,core_area_um2,216467
 wcs_top,die_area_um2,218718
-wcs_top,excepted_endpoints,1088
-wcs_top,exceptions,18
-wcs_top,hold_slack_ns,-0.035909
+wcs_top,excepted_endpoints,1109
+wcs_top,exceptions,19
+wcs_top,hold_slack_ns,-0.012439
 wcs_top,max_delays_ns,10.909
 wcs_top,period_ns,0.909
-wcs_top,power_mw,327.657
-wcs_top,setup_slack_ns,-0.108487
-wcs_top,synth_cells,16298
-wcs_top,timed_endpoints,24030
-wcs_top,wire_length_um,1.00913e+06
+wcs_top,power_mw,327.587
+wcs_top,setup_slack_ns,-0.024384
+wcs_top,synth_cells,16269
+wcs_top,timed_endpoints,23977
+wcs_top,wire_length_um,1.01033e+06
 wcs_vrf,bench_read_latency,5
 wcs_vrf,bench_swap_cycles,141
 wcs_vrf,bench_swap_cycles_one_bank,138

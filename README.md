@@ -8,7 +8,7 @@ store, swaps waves in and out at one row per cycle per SIMD in each
 direction, and hangs on an 8-bit control ring. The design is full size from
 its first synthesis: 40 SRAM macros (32 `fakeram_256x128`, 8
 `fakeram7_256x256`) and about 194,000 routed instances without fill (37,302
-in each partition, 44,808 of the top's own).
+in each partition, 44,872 of the top's own).
 
 ![Placed partition wcs_vrf](doc/wcs_vrf_placed.png)
 
@@ -19,29 +19,42 @@ request decode on the west, operand registers on the east. The placed top
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and judged by
-the whole `signoff run`. The partition reads SIGNOFF OPEN: 25 checks pass and
-three stay open (setup -16.8 ps, 9 pins over the slew limit, and the port
-registers' clock spread). The top reads SIGNOFF FAIL: 21 checks pass (DRC,
-LVS, equivalence, bench, gatesim, coverage, mutants and power among them),
-seven fail, and its levels check is open on the partition. Its crossings
-failed only for want of `[[crossing]]` entries, which were added after the
-run. Every miss stands in `signoff/pending` with its figure. The RTL is frozen
-at commit 54c1c00 (see the plan); any later change to `rtl/` needs a reason
-from a report, a review finding or a failing test. `make signoff` has not yet
-been run end to end from a clean checkout: the figures come from the stages
-run one by one, as `runs/first-pass.rst` records.
+The design is **not signed off**. `make signoff` was run once from a clean
+checkout (commit 3a9b1f1, `runs/clean-pass.rst`): it built both levels from
+the RTL to GDS in 175 minutes, ran the whole `signoff run` on each level and
+the project's own checks. Both levels read SIGNOFF OPEN there (every miss
+under a row of `signoff/pending`); the command ended with status 2 because
+one self-test case needed a file that a clean checkout does not have, which
+has since been fixed but not yet shown by a second clean run.
+
+The commits after it change the top (RTL change since the freeze, a repair
+round on the routed top, the partition's supply straps in pieces in its
+abstract, no setup check from the scan inputs in `func`), and top route 4
+(`runs/wcs_top-route-4.rst`) was built with them, stage by stage in one work
+folder, not from a clean checkout. Its sign-off: 23 checks pass, among them
+DRC, LVS, routing, IR drop (0.52% VDD, 1.22% VSS), `rtl` and equivalence;
+setup (-24.4 ps), hold (-12.4 ps), slew (62 pins) and the port registers'
+clock spread (48.7 ps against 45.45) stay open. Three checks failed in that
+run for reasons fixed after it: a `[[crossing]]` entry for the scan inputs,
+the pending row of `rtl` (which now passes) and `levels` (the partition's
+report predated the RTL change); a rerun of those three is in
+`runs/wcs_top-route-4.rst`. The partition is unchanged (route 4, reproduced
+byte for byte by the clean run).
+
+The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
+reason in the plan's RTL freeze section) packs the context table's arrays
+for the register comparison with the RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| operand read latency | 5 cycles | 5 | sign-off `bench`, partition route 4 run |
+| operand read latency | 5 cycles | 5 | sign-off `bench`, top route 4 run |
 | swap of one context on all four SIMDs, execution idle | 144 cycles | 141 (worst start phase) | sign-off `bench`, same run |
 | swap under execution taking all banks 2 cycles in 10 | 180 cycles | 171 | sign-off `bench`, same run |
-| mutants caught, wcs_top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, top route 2 run |
-| line and branch coverage, wcs_top | 90% | 100% (605 lines), 100% (204 branches) | sign-off `coverage`, top route 2 run |
+| mutants caught, wcs_top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, top route 4 run |
+| line and branch coverage, wcs_top | 90% | 100% (605 lines), 100% (204 branches) | sign-off `coverage`, top route 4 run |
 | mutants caught, wcs_vrf | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants`, partition route 4 run |
 | line and branch coverage, wcs_vrf | 90% | 100% (214 lines), 100% (74 branches) | sign-off `coverage`, partition route 4 run |
-| partition setup, SS, extracted, sign-off | 0 | -16.8 ps (25 endpoints, north inputs into the swap-in entries) | `runs/first-pass.rst` |
+| partition setup, SS, extracted, sign-off | 0 | -16.8 ps (25 endpoints, north inputs into the swap-in entries) | `runs/first-pass.rst`, same in `runs/clean-pass.rst` |
 | partition hold, every corner, sign-off | 0 | +0.3 ps (passes) | `runs/first-pass.rst` |
 | partition port registers within 5% of the mean clock arrival | 45.45 ps | 95.8 ps at SS (630 of 3,410 over) | `runs/first-pass.rst` |
 | partition register clock pin slew at TT | 60 ps | 244.3 ps (6 of 7,384 over) | `runs/first-pass.rst` |
@@ -54,47 +67,56 @@ run one by one, as `runs/first-pass.rst` records.
 | SLVT share | at most 35% | 6.2% of the partition's logic cells | `make check-targets-vrf`, route 4 |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, route 4 |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 252.5 ps at SS (197 pins over) | `make clock-report-vrf`, route 4 |
-| top setup, SS, extracted, sign-off | 0 | -108.5 ps (336 endpoints, drain data from `u_vrf0` into the store SRAMs) | `runs/first-pass.rst` |
-| top hold, every corner, sign-off | 0 | -35.9 ps at FF (315 endpoints, write-back data into the partitions' I registers) | `runs/first-pass.rst` |
-| top port registers within 5% of the mean clock arrival | 45.45 ps | 142.3 ps at SS (8 of 45 over) | `runs/first-pass.rst` |
-| flat timing across both levels, slow `func` | 0 | setup -266.0 ps (the `scan_in` budget into `u_vrf0`), hold -9.3 ps | `make flat-timing`, top route 2 |
-| flat timing, fast `func` | 0 | hold -34.4 ps | `make flat-timing`, top route 2 |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -97.1 to +96.9 ps at SS, -109.0 to +105.7 ps at FF | `make flat-timing`, top route 2 |
-| top static IR drop | 2.0% | 3.53% VDD, 2.33% VSS | `runs/first-pass.rst` |
-| top LVS, routing, DRC | clean | LVS and DRC pass (DRC on 456 of 2,280 windows); routing one M6 short | `runs/first-pass.rst` |
-| top instances of its own | about 18,000 | 44,808 routed without fill (27,092 cells, 17,716 taps) | `runs/wcs_top-route-2.rst` |
-| top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, top route 2 |
-| SLVT share, top | at most 35% | 10.3% of the top's logic cells | `make check-targets-top`, top route 2 |
-| scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, top route 2 |
-| clock-path slew in the SDC, top | 100 ps | 219.6 ps at SS (49 core and 2 ring tree pins over) | `make clock-report-top`, top route 2 |
+| top setup, SS, extracted, sign-off | 0 | -24.4 ps (25 endpoints, drain data from `u_vrf2` into the store SRAMs) | `runs/wcs_top-route-4.rst` |
+| top hold, every corner, sign-off | 0 | -12.4 ps at FF (8 endpoints, north swap command inputs into the command registers) | `runs/wcs_top-route-4.rst` |
+| top port registers within 5% of the mean clock arrival | 45.45 ps | 48.7 ps at SS (15 of 41 over) | `runs/wcs_top-route-4.rst` |
+| top register clock pin slew at TT | 60 ps | 78.9 ps (1 of 2,226 over) | `runs/wcs_top-route-4.rst` |
+| top pins over the slew limit, SS | none | 62, worst 384.7 ps | `runs/wcs_top-route-4.rst` |
+| flat timing across both levels, slow `func` | 0 | setup -279.8 ps (the fill data from the top into `u_vrf3`'s swap-in entries), hold -37.7 ps | `make flat-timing`, top route 4 |
+| flat timing, fast `func` | 0 | hold -32.7 ps | `make flat-timing`, top route 4 |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -82.2 to +90.7 ps at SS, -80.1 to +89.1 ps at FF | `make flat-timing`, top route 4 |
+| top static IR drop | 2.0% | 0.52% VDD, 1.22% VSS | `runs/wcs_top-route-4.rst` |
+| top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | `runs/wcs_top-route-4.rst` |
+| top power (workload, TT) | none given | 327.6 mW, of which 303.3 mW in the macros and partitions | `runs/wcs_top-route-4.rst` |
+| top instances of its own | about 18,000 | 44,872 routed without fill (27,156 cells, 17,716 taps) | `runs/wcs_top-route-4.rst` |
+| top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, top route 4 |
+| SLVT share, top | at most 35% | 11.0% of the top's logic cells | `make check-targets-top`, top route 4 |
+| scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, top route 4 |
+| scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8, top 37 of 37 | `make scan-inputs-vrf`, `make scan-inputs-top`, routes 4 |
+| clock-path slew in the SDC, top | 100 ps | 195.2 ps at SS (36 core and 1 ring tree pins over) | `make clock-report-top`, top route 4 |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck` |
 
 ## Open items and known weaknesses
 
 - The routed clock trees spread much wider than the tree stage estimates
-  (partition: 92 ps estimated, about 270 ps routed at SS), and some tree nets
-  of 36 to 40 fF take 80 to 115 ps of wire delay. This is the cause of the
-  partition's port-register spread and its clock slew misses, and of a large
-  part of the top's. No step tunes the tree after routing yet.
-- The partition's repair runs once on the routed database, in a session of
-  its own, followed by a fresh detailed route (`runs/wcs_vrf-route-4.rst`).
-  Routing again in the session that had opened the routed database left a
-  dirty layout (`runs/wcs_vrf-route-3.rst`). The top has no such repair yet.
-- The top's static IR drop is 3.53% against its 2.0% share, worst over
-  `u_vrf2` and `u_vrf3`, and its register comparison with the RTL (`rtl`)
-  fails on 37 RTL registers that have no partner in the netlist, most likely
-  registers merged in synthesis; neither was studied in this pass.
-- The top's partition clock branch is balanced at the tree and global route
-  but arrives 15 to 65 ps late once extracted, and the balance is made at SS
-  only. A rerun that trims it again on the global route (top route 3) ended
-  at the same setup and hold (`runs/wcs_top-route-1.rst`).
-- The top's detailed route leaves one M6 short against the obstruction of
-  `u_vrf2` (`runs/wcs_top-route-2.rst`).
-- The top holds 27,092 cells of its own (and 17,716 taps) against the
+  (partition: 92 ps estimated, about 270 ps routed at SS). The cause is
+  measured in `runs/wcs_vrf-cts-explore-2.rst`: leaf nets route on M2 and M3,
+  and the extracted clock wires carry 48.5 ohm/um and 0.34 fF/um against the
+  M5 values that the tree is built for. Built for the extracted values, the
+  stock tree builder itself spreads 178 to 253 ps, so the partition needs a
+  clock structure of its own (a trunk to gates near its middle, short
+  leaves). This is the cause of the partition's port-register spread, its
+  clock slew misses and its setup miss, and of DR-10 in flat timing.
+- The top's command registers behind the north swap command ports are
+  clocked about 50 ps after the mean, which costs hold at FF on 8 endpoints
+  and puts 15 of 41 port registers beyond 45.45 ps.
+- The drain data from the partitions into the store SRAMs misses setup by up
+  to 24.4 ps on 25 endpoints at the top after one repair round.
+- The top's IR figures rest on the partition's supply straps being given in
+  pieces in its abstract (`doc/plan.rst`, Power): the analysis puts a pin
+  shape's current at its middle, and with whole straps 21 of 24.7 mV of the
+  top's VDD drop fell on the partition's own strap (top route 2).
+- In the top's `func` mode the scan inputs carry no setup check; the reason
+  is in the SDC and `make scan-inputs-top` proves it. The `[[crossing]]`
+  entry that this calls for (scheme `static`, taken on its reason) was added
+  after top route 4's full sign-off run.
+- The partition's repair and the top's run once on the routed database, each
+  in a session of its own followed by a fresh detailed route. Routing again
+  in the session that had opened the routed database left a dirty layout
+  (`runs/wcs_vrf-route-3.rst`).
+- The top holds 27,156 cells of its own (and 17,716 taps) against the
   estimate of 18,000 (port buffers and the repeaters of the swap buses over
   the partitions).
-- In the top's `func` mode the `scan_in` and `scan_out` ports carry a 100 ps
-  budget, and `u_vrf0`'s chain ends are the worst flat setup paths.
 - The partition's global route is clean only with the M6 pin-access reserve
   cut to 10% (`runs/wcs_vrf-route-1.rst`).
 - The fill of an overlapped swap has no throughput bound when execution takes
@@ -102,14 +124,17 @@ run one by one, as `runs/first-pass.rst` records.
   cycles after the command (bench `swap_load`, commit 701463e), where a drain
   or a fill alone ends within 144. The specification states this.
 - Mutants that survive and are shown unreachable from the ports: partition
-  97, 12 and 107 and top 107 (the fill's row-128 term, its drain guard, and
-  the swap-out entry check that 8 entries never need).
+  97, 12 and 107 and top 105 (numbered 107 before the context table change;
+  the fill's row-128 term, its drain guard, and the swap-out entry check that
+  8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- The top's figures come from a run that used the top scripts before
-  `flow/wcs_top/clock_retrim.tcl` was added to the route stage, so
-  `make finish-top` now builds a somewhat different top.
-- `make signoff` has not been run end to end from a clean checkout.
+- The work folder `build/wcs_top` that held top routes 2 and 3 was rebuilt
+  in part by a stray `make` on changed sources; top route 4 lives in its own
+  folder, and its figures are recorded in `runs/signoff.csv`.
+- `make signoff` has been run from a clean checkout once (commit 3a9b1f1),
+  with the self-test miss described above; the top route 4 flow has not
+  been run from a clean checkout.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
@@ -144,9 +169,10 @@ Verilator, Icarus Verilog, and for `make model` the Debian package `rumur`.
 | `make bench`, `make mutants` | the bench, and coverage and mutants, of both levels through `signoff` |
 | `make finish-vrf` | the partition to GDS: tree, first route, repair on it, second route, fill, final report (variant `final`) |
 | `make abstract-vrf-top` | the partition's LEF and its Liberty view at each corner, each in a session of its own |
-| `make finish-top` | the top to GDS on those views |
+| `make finish-top` | the top to GDS on those views: tree, first route, repair on it, second route, fill, final report (variant `final`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level (partition first), then the own checks and their self-tests |
 | `make scan-shift-vrf`, `make scan-shift-top` | scan shift through every chain of the final netlists |
+| `make scan-inputs-vrf`, `make scan-inputs-top` | every scan input reaches only SI pins of scan flops on `scan_en` (the proof behind the top's `func` exception) |
 | `make flat-timing` | flat timing of both levels' final netlists and SPEF, one corner and mode a session |
 | `make check-targets-vrf`, `make check-targets-top`, `make clock-report-vrf`, `make clock-report-top` | the targets that sign-off does not measure, and the clock trees |
 | `make model` | the Murphi models (outside CI) |
