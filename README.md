@@ -32,13 +32,14 @@ round on the routed top, the partition's supply straps in pieces in its
 abstract, no setup check from the scan inputs in `func`), and top route 4
 (`runs/wcs_top-route-4.rst`) was built with them, stage by stage in one work
 folder, not from a clean checkout. Its sign-off: 23 checks pass, among them
-DRC, LVS, routing, IR drop (0.52% VDD, 1.22% VSS), `rtl` and equivalence;
-setup (-24.4 ps), hold (-12.4 ps), slew (62 pins) and the port registers'
-clock spread (48.7 ps against 45.45) stay open. Three checks failed in that
-run for reasons fixed after it: a `[[crossing]]` entry for the scan inputs,
-the pending row of `rtl` (which now passes) and `levels` (the partition's
-report predated the RTL change); a rerun of those three is in
-`runs/wcs_top-route-4.rst`. The partition is unchanged (route 4, reproduced
+DRC, LVS, routing, IR drop (0.52% VDD, 1.22% VSS) and equivalence; setup
+(-24.4 ps), hold (-12.4 ps), slew (62 pins) and the port registers' clock
+spread (48.7 ps against 45.45) stay open. Three checks failed in that run
+for reasons mended after it: a `[[crossing]]` entry for the scan inputs, the
+pending row of `rtl` (whose comparison with the RTL passed) and `levels`
+(the partition's report predated the RTL change). Run again on the same
+layout, crossings and `rtl` pass and `levels` is open on the partition
+(`runs/wcs_top-route-4.rst`). The partition is unchanged (route 4, reproduced
 byte for byte by the clean run).
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
