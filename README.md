@@ -39,8 +39,8 @@ for reasons mended after it: a `[[crossing]]` entry for the scan inputs, the
 pending row of `rtl` (whose comparison with the RTL passed) and `levels`
 (the partition's report predated the RTL change). Run again on the same
 layout, crossings and `rtl` pass and `levels` is open on the partition
-(`runs/wcs_top-route-4.rst`). The partition is unchanged (route 4, reproduced
-byte for byte by the clean run).
+(`runs/wcs_top-route-4.rst`). The partition is unchanged (route 4; the clean
+run gave the same final netlist and sign-off figures).
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
