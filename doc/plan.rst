@@ -334,7 +334,10 @@ it, and the 472 ungated registers get a second tree that the tree builder
 delays to match. The eight SRAM clock pins are taken off before the tree is
 built and hung on the nearest ungated leaf afterwards, so each SRAM is clocked
 with the D registers beside it. Clock buffers are BUFx12 alone, with clock
-wires estimated on M5, where most of the tree runs. The SDCs limit clock-path
+wires estimated on M5. Routed, the nets between tree cells keep to M4 and
+up, but the leaf nets run on M2 and M3, and extraction gives the clock wires
+about 2.5 times M5's resistance and twice its capacitance; the tree spreads
+accordingly (``runs/wcs_vrf-cts-explore-2.rst``). The SDCs limit clock-path
 slew to 100 ps at every corner. Sign-off holds register clock pins to 60 ps at
 the typical corner, which is about the same edge at the slow corner.
 

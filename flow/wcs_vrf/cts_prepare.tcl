@@ -1,7 +1,10 @@
 # wcs_vrf clock tree, before clock_tree_synthesis
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed on
-# M5 at 19, so the tree would be built for delays that the router never gives.
+# Clock wires are estimated on M5 (19 ohm/um, 0.17 fF/um) in place of the
+# platform's 51 ohm/um. Routed, only the nets between tree cells keep to M4
+# and up; leaf nets run on M2 and M3, and the extracted clock wires of route 4
+# came out at 48.5 ohm/um and 0.34 fF/um, so the routed tree spreads about
+# three times as far as this estimate (runs/wcs_vrf-cts-explore-2.rst).
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins off the tree
