@@ -6,7 +6,8 @@
 # resized cells, and writes the result with its updated global route and no
 # detailed wires, for the stock detailed route to take up in a session of its
 # own. ROUTE_REPAIR_PRE_TCL and ROUTE_REPAIR_POST_TCL, where set, are sourced
-# around the incremental global route (the top's layer settings).
+# around the incremental global route (the top's layer settings), and
+# ROUTE_REPAIR_CLOCK_TCL inside it ahead of the repair (the top's clock trims).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_first_route.odb 5_0_first_route.sdc
 
@@ -30,9 +31,12 @@ proc route_repair_summary {when} {
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# The resizer estimates the nets that it changes from the global route, so that
-# source is set first and the extracted values then replace it on every net.
-estimate_parasitics -global_routing
+# The resizer estimates the nets that it changes by placement (Steiner trees),
+# so that source is set first and the extracted values then replace it on every
+# net. Estimates from the global route stopped repair_design with RSZ-0074 on a
+# net whose guides reach one of its two load cells (partition clock trees 4 and
+# 5), also after a fresh global route in the session.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 route_repair_extract 5_2_route_before_repair
 
@@ -62,8 +66,25 @@ if {[info exists ::env(ROUTE_REPAIR_PRE_TCL)] && $::env(ROUTE_REPAIR_PRE_TCL) ne
   source $::env(ROUTE_REPAIR_PRE_TCL)
 }
 global_route -start_incremental
+
+# Clock trims on the extracted layout, where the level has them (the top)
+if {[info exists ::env(ROUTE_REPAIR_CLOCK_TCL)] && $::env(ROUTE_REPAIR_CLOCK_TCL) ne ""} {
+  source $::env(ROUTE_REPAIR_CLOCK_TCL)
+}
 unset_dont_use [get_lib_cells $::env(ROUTE_REPAIR_HOLD_CELLS)]
+
+# Slew and capacitance, with scan_en released
+# Case analysis holds scan_en at 0 in func and hides its nets from the repair,
+# while sign-off checks their slew (40 scan enable pins over the limit on top
+# route 6).
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+}
 repair_design_helper
+if {[llength $scan_enable]} {
+  set_case_analysis 0 $scan_enable
+}
 repair_timing_helper -setup -max_buffer_percent 5
 if {![info exists ::env(ROUTE_REPAIR_HOLD_PERCENT)]} {
   set ::env(ROUTE_REPAIR_HOLD_PERCENT) 10

@@ -58,3 +58,51 @@ proc top_format_gaps {gaps} {
   }
   return [join $words]
 }
+
+# Partition register mean less the top's register mean, in ps, with the
+# partition's insertion delay (corner -> ps) taken from its view
+proc top_partition_offsets {insertion corner} {
+  set mean [top_register_mean $corner]
+  set offsets [dict create]
+  foreach pin [top_partition_pins] {
+    set partition [[sta::sta_to_db_inst [$pin instance]] getName]
+    dict set offsets $partition [expr {[top_pin_arrival $pin $corner] + [dict get $insertion $corner] - $mean}]
+  }
+  return $offsets
+}
+
+# Trims that set the partitions and the top's registers together at both
+# corners. Offsets are corner -> partition -> ps, step is the delay of one
+# trim buffer (corner -> ps), and available gives the trim buffers that each
+# partition has to take out. The registers move later by core buffers, from
+# min_core (buffers taken out of the chain where negative) to max_core, and
+# each partition takes the change of its own trim buffers that leaves it
+# nearest the registers at the worse corner. Returns {core changes worst},
+# with the fewest buffers in the chain among equal results.
+proc top_choose_trims {offsets step available min_core max_core} {
+  set best ""
+  for {set core $min_core} {$core <= $max_core} {incr core} {
+    set cost 0.0
+    set changes [dict create]
+    foreach partition [dict keys [dict get $offsets slow]] {
+      set best_change ""
+      for {set change [expr {-[dict get $available $partition]}]} {$change <= 30} {incr change} {
+        set worst 0.0
+        foreach corner {slow fast} {
+          set offset [expr {[dict get $offsets $corner $partition] + ($change - $core) * [dict get $step $corner]}]
+          set worst [expr {max($worst, abs($offset))}]
+        }
+        if {$best_change eq "" || $worst < $best_worst - 0.5} {
+          set best_change $change
+          set best_worst $worst
+        }
+      }
+      dict set changes $partition $best_change
+      set cost [expr {max($cost, $best_worst)}]
+    }
+    if {$best eq "" || $cost < [lindex $best 2] - 0.5} {
+      set best [list $core $changes $cost]
+    }
+  }
+  return $best
+}

@@ -85,14 +85,15 @@ export TOP_CORE_CHAINS = 4
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/common/scan_enable.tcl
 
 # Clock tree
-# The core tree is built for the top's registers and clock gates alone. The
-# store SRAMs then get leaf buffers of their own on the register tree, and the
-# partitions a branch of their own, balanced against the core registers with
-# the insertion delay of their view (cts_prepare.tcl, cts_finish.tcl). Buffers
-# and wire estimate follow the partition.
+# clock_tree.tcl builds the core tree before the tree builder runs: a spine
+# from the clk pin to a hub in the middle region, a branch of equal stages to
+# each partition's clock pin, and the top's registers, gates and store SRAMs
+# behind a delay chain that matches the partitions' own insertion delay. The
+# tree builder then makes the ring clock's tree alone, on the nets that
+# clock_tree.tcl puts in front of these settings.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)

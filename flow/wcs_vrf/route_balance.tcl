@@ -15,8 +15,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # The step is damped more than at the tree stage, since each incremental
 # route moves the branches a little.
-source [file join [file dirname [info script]] clock_balance.tcl]
-vrf_balance 2 global_routing 0.5 0
+source [file join [file dirname [info script]] .. common clock_balance.tcl]
+tree_balance 2 global_routing 0.5 0
 
 # Port budgets against the balanced tree
 # The SDC's reference register for the port delays was chosen on the tree

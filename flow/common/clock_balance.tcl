@@ -1,4 +1,4 @@
-# wcs_vrf clock trunk balance
+# Clock trunk balance by measurement, shared by the partition and the top
 
 # Each trunk buffer is moved along the line between its two children until
 # the registers of both halves have the same mean clock arrival at the slow
@@ -11,41 +11,41 @@
 # The tree stage balances on placement parasitics; global route balances again
 # on its own, because the routed trunk differs from any single wire model.
 
-set ::vrf_block [ord::get_db_block]
-set ::vrf_dbu [$::vrf_block getDbUnitsPerMicron]
-set ::vrf_ladder [lmap name {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+set ::tree_block [ord::get_db_block]
+set ::tree_dbu [$::tree_block getDbUnitsPerMicron]
+set ::tree_ladder [lmap name {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
   [ord::get_db] findMaster ${name}_ASAP7_75t_L
 }]
 
 # Model of the move: Elmore delay change of the two wires per um, with M4's
 # resistance and capacitance and a buffer input at each end
-set ::vrf_move_r 0.0203
-set ::vrf_move_c 0.189
-set ::vrf_move_load 2.26
+set ::tree_move_r 0.0203
+set ::tree_move_c 0.189
+set ::tree_move_load 2.26
 
-proc vrf_location {inst} {
+proc tree_location {inst} {
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::vrf_dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::vrf_dbu}]]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::tree_dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::tree_dbu}]]
 }
 
-proc vrf_move {inst x y} {
+proc tree_move {inst x y} {
   set master [$inst getMaster]
-  $inst setLocation [expr {round($x * $::vrf_dbu) - [$master getWidth] / 2}] \
-                    [expr {round($y * $::vrf_dbu) - [$master getHeight] / 2}]
+  $inst setLocation [expr {round($x * $::tree_dbu) - [$master getWidth] / 2}] \
+                    [expr {round($y * $::tree_dbu) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
 
-proc vrf_weaken {inst} {
-  set index [lsearch $::vrf_ladder [$inst getMaster]]
+proc tree_weaken {inst} {
+  set index [lsearch $::tree_ladder [$inst getMaster]]
   if {$index > 0} {
-    $inst swapMaster [lindex $::vrf_ladder $index-1]
-    incr ::vrf_weakened
+    $inst swapMaster [lindex $::tree_ladder $index-1]
+    incr ::tree_weakened
   }
 }
 
-proc vrf_blocked {x y} {
-  foreach box $::vrf_macro_boxes {
+proc tree_blocked {x y} {
+  foreach box $::tree_macro_boxes {
     lassign $box x_min y_min x_max y_max
     if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
       return 1
@@ -54,7 +54,7 @@ proc vrf_blocked {x y} {
   return 0
 }
 
-proc vrf_clock_children {inst} {
+proc tree_clock_children {inst} {
   set children {}
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -64,13 +64,13 @@ proc vrf_clock_children {inst} {
   return $children
 }
 
-proc vrf_registers_below {inst} {
+proc tree_registers_below {inst} {
   set found {}
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set sink [$iterm getInst]
     if {[string match clk_* [$sink getName]] || [string match ICG* [[$sink getMaster] getName]]} {
-      lappend found {*}[vrf_registers_below $sink]
+      lappend found {*}[tree_registers_below $sink]
     } else {
       lappend found $iterm
     }
@@ -78,7 +78,7 @@ proc vrf_registers_below {inst} {
   return $found
 }
 
-proc vrf_mean_arrival {arrival iterms} {
+proc tree_mean_arrival {arrival iterms} {
   set sum 0.0
   set count 0
   foreach iterm $iterms {
@@ -90,14 +90,14 @@ proc vrf_mean_arrival {arrival iterms} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-proc vrf_balance {sweeps parasitics damping weaken} {
-  set ::vrf_weakened 0
-  set ::vrf_macro_boxes {}
-  foreach inst [$::vrf_block getInsts] {
+proc tree_balance {sweeps parasitics damping weaken} {
+  set ::tree_weakened 0
+  set ::tree_macro_boxes {}
+  foreach inst [$::tree_block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend ::vrf_macro_boxes [list [expr {[$box xMin] / $::vrf_dbu - 2.0}] [expr {[$box yMin] / $::vrf_dbu - 2.0}] \
-                                      [expr {[$box xMax] / $::vrf_dbu + 2.0}] [expr {[$box yMax] / $::vrf_dbu + 2.0}]]
+      lappend ::tree_macro_boxes [list [expr {[$box xMin] / $::tree_dbu - 2.0}] [expr {[$box yMin] / $::tree_dbu - 2.0}] \
+                                      [expr {[$box xMax] / $::tree_dbu + 2.0}] [expr {[$box yMax] / $::tree_dbu + 2.0}]]
     }
   }
 
@@ -105,14 +105,14 @@ proc vrf_balance {sweeps parasitics damping weaken} {
   # the name), and the registers below each child
   set levels {}
   set below {}
-  foreach inst [$::vrf_block getInsts] {
+  foreach inst [$::tree_block getInsts] {
     set name [$inst getName]
     if {![string match clk_trunk* $name]} continue
-    set children [vrf_clock_children $inst]
+    set children [tree_clock_children $inst]
     if {[llength $children] != 2} continue
     dict lappend levels [regexp -all {_[01]} $name] [list $inst {*}$children]
     foreach child $children {
-      dict set below $child [vrf_registers_below $child]
+      dict set below $child [tree_registers_below $child]
     }
   }
 
@@ -136,34 +136,34 @@ proc vrf_balance {sweeps parasitics damping weaken} {
       set worst 0.0
       foreach node [dict get $levels $level] {
         lassign $node buffer low high
-        lassign [vrf_location $low] low_x low_y
-        lassign [vrf_location $high] high_x high_y
-        lassign [vrf_location $buffer] x y
+        lassign [tree_location $low] low_x low_y
+        lassign [tree_location $high] high_x high_y
+        lassign [tree_location $buffer] x y
         set length [expr {abs($high_x - $low_x) + abs($high_y - $low_y)}]
-        set late [expr {[vrf_mean_arrival $arrival [dict get $below $high]] - \
-                        [vrf_mean_arrival $arrival [dict get $below $low]]}]
+        set late [expr {[tree_mean_arrival $arrival [dict get $below $high]] - \
+                        [tree_mean_arrival $arrival [dict get $below $low]]}]
         set worst [expr {max($worst, abs($late))}]
         if {$length < 1.0} continue
         set to_low [expr {abs($x - $low_x) + abs($y - $low_y)}]
         set to_high [expr {abs($x - $high_x) + abs($y - $high_y)}]
         set share [expr {$to_low / max(0.1, $to_low + $to_high)}]
-        set step [expr {$damping * $late / ($::vrf_move_r * ($::vrf_move_c * $length + 2 * $::vrf_move_load)) / $length}]
+        set step [expr {$damping * $late / ($::tree_move_r * ($::tree_move_c * $length + 2 * $::tree_move_load)) / $length}]
         set wanted [expr {$share + $step}]
         set share [expr {min(1.0, max(0.0, $wanted))}]
         set new_x [expr {$low_x + $share * ($high_x - $low_x)}]
         set new_y [expr {$low_y + $share * ($high_y - $low_y)}]
-        if {$weaken && ($wanted != $share || [vrf_blocked $new_x $new_y]) && abs($late) > 3.0} {
-          vrf_weaken [expr {$late > 0 ? $low : $high}]
+        if {$weaken && ($wanted != $share || [tree_blocked $new_x $new_y]) && abs($late) > 3.0} {
+          tree_weaken [expr {$late > 0 ? $low : $high}]
         }
         set moved [expr {$moved + abs($new_x - $x) + abs($new_y - $y)}]
-        vrf_move $buffer $new_x $new_y
+        tree_move $buffer $new_x $new_y
       }
       detailed_placement
       if {$incremental} {
         global_route -end_incremental
       }
       puts [format "clock_balance: %s, sweep %d, level %d: halves up to %.1f ps apart, %.0f um moved, %d weakened so far" \
-        $parasitics $sweep $level $worst $moved $::vrf_weakened]
+        $parasitics $sweep $level $worst $moved $::tree_weakened]
     }
   }
 }

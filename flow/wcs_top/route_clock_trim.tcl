@@ -1,0 +1,27 @@
+# Clock trims on the extracted first route, inside the repair round
+
+# The global route's estimate of the spine and branches differs from the
+# extracted wires, so the trims are set once more here, before the repair,
+# which then sees the final clock arrivals. The detailed placer's grid is
+# built before the first buffer goes in (see clock_retrim.tcl).
+if {[namespace which ::clock_arrival::latencies] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+detailed_placement
+set ::top_trim_stage "extracted first route"
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+# Timing is read again from a fresh extraction, as on the retrim at global
+# route a changed net left the estimate in an inconsistent state (EST-0104).
+# The stubs of the changed trims keep their old wires until the next route.
+estimate_parasitics -placement
+route_repair_extract 5_2_route_after_clock_trim
+foreach corner {slow fast} {
+  puts "clock_trim: partitions from the top's register mean after ($corner, ps)\
+    [top_format_gaps [top_partition_offsets $insertion $corner]]"
+}
+
+# Port budgets against the trimmed tree
+if {[info exists ::env(ROUTE_REPAIR_SDC)] && $::env(ROUTE_REPAIR_SDC) ne ""} {
+  source $::env(ROUTE_REPAIR_SDC)
+}
