@@ -80,9 +80,13 @@ VRF_FINAL_DIRS = $(foreach kind,results logs reports objects,$(VRF_WORK)/$(kind)
 # there and leaves more to this step. Setup repair keeps the existing buffers,
 # as at the top: removing one merges the global routes of two nets, and on
 # clock tree 5 that merge found no route segment at a pin (GRT-0703).
+# Hold misses that the repair leaves on paths from the input ports are padded
+# at their endpoints with these cells, smallest first (hold_pad.tcl), at both
+# levels.
+HOLD_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L
 VRF_FINAL_ORFS = $(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_FINAL_VARIANT) \
                  HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)' SKIP_BUFFER_REMOVAL=1 \
-                 SLEW_MARGIN=15 SETUP_SLACK_MARGIN=10 \
+                 SLEW_MARGIN=15 SETUP_SLACK_MARGIN=10 ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  ROUTE_REPAIR_HOLD_PERCENT=25 ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_vrf.func.sdc
 

@@ -109,6 +109,7 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
                  ROUTE_REPAIR_POST_TCL=$(CURDIR)/flow/wcs_top/route_layers_done.tcl \
                  ROUTE_REPAIR_CLOCK_TCL=$(CURDIR)/flow/wcs_top/route_clock_trim.tcl \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_top.func.sdc \
+                 ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  SKIP_BUFFER_REMOVAL=1
 
 $(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl

@@ -90,6 +90,9 @@ if {![info exists ::env(ROUTE_REPAIR_HOLD_PERCENT)]} {
   set ::env(ROUTE_REPAIR_HOLD_PERCENT) 10
 }
 repair_timing_helper -hold -max_buffer_percent $::env(ROUTE_REPAIR_HOLD_PERCENT)
+if {[info exists ::env(ROUTE_REPAIR_HOLD_PAD_CELLS)] && $::env(ROUTE_REPAIR_HOLD_PAD_CELLS) ne ""} {
+  source [file join [file dirname [info script]] hold_pad.tcl]
+}
 set_dont_use [get_lib_cells $::env(ROUTE_REPAIR_HOLD_CELLS)]
 
 # Legalise new and resized cells around the fixed rest

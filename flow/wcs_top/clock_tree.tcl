@@ -10,7 +10,7 @@
 # insertion delay, taken from their views, so that the top's registers and the
 # partitions' registers are clocked together. Registers that the placer put
 # beyond a partition get a leaf buffer of their own, fed over the partitions
-# from the end of the chain and trimmed to the registers' mean.
+# from the trunk level whose delay matches the way.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -196,7 +196,6 @@ proc top_chain {count} {
     odb::dbNet_destroy $net
   }
   lassign $::top_hub hub_x hub_y
-  set corner [list $::top_trunk_x $hub_y]
   set across [expr {abs($::top_trunk_x - $hub_x)}]
   set along [expr {$across + abs($::top_trunk_y - $hub_y)}]
   set points {}

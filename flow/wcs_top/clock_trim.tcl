@@ -107,9 +107,28 @@ foreach leaf [$block getInsts] {
       set best_change $change
     }
   }
-  puts [format "clock_trim: %s from the register mean %.1f ps (slow) and %.1f ps (fast) after the core buffers, %+d buffers" \
-    $name [dict get $gaps slow] [dict get $gaps fast] $best_change]
-  lappend leaf_changes [list $name $best_change $delays]
+  # A leaf still late with its trims gone is fed from higher up the tree, one
+  # buffer up for each buffer step that it is late.
+  set up 0
+  set feed_from ""
+  set late [expr {[dict get $gaps slow] + $best_change * [dict get $step slow]}]
+  regexp {^clkbuf_band(\d+)$} $name -> band
+  set first [$block findInst clk_band${band}_1]
+  if {$late > [dict get $step slow] / 2 && $first ne "NULL"} {
+    set feed [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+    while {$up < round($late / [dict get $step slow])} {
+      set parent [[[$feed findITerm A] getNet] getFirstOutput]
+      if {$parent eq "NULL" || ![regexp {^clk_(trunk|chain_)} [[$parent getInst] getName]]} break
+      set feed [$parent getInst]
+      incr up
+    }
+    if {$up > 0} {
+      set feed_from $feed
+    }
+  }
+  puts [format "clock_trim: %s from the register mean %.1f ps (slow) and %.1f ps (fast) after the core buffers, %+d buffers, fed %d buffers higher" \
+    $name [dict get $gaps slow] [dict get $gaps fast] $best_change $up]
+  lappend leaf_changes [list $name $best_change $delays $first $feed_from]
 }
 
 # Changes
@@ -147,7 +166,7 @@ dict for {partition change} $changes {
   }
 }
 foreach entry $leaf_changes {
-  lassign $entry name change delays
+  lassign $entry name change
   for {set i 0} {$i < $change} {incr i} {
     top_insert_delay $trim_cell [get_pins $name/A] clkdelay_$name ${name}_delay
   }
@@ -161,8 +180,12 @@ dict for {partition change} $changes {
   }
 }
 foreach entry $leaf_changes {
-  lassign $entry name change delays
+  lassign $entry name change delays first feed_from
   foreach inst [lrange $delays 0 [expr {-$change - 1}]] {
     top_remove_buffer $inst
+  }
+  if {$feed_from ne ""} {
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect [[$feed_from findITerm Y] getNet]
   }
 }

@@ -19,6 +19,17 @@ route_repair_extract 5_2_route_after_clock_trim
 foreach corner {slow fast} {
   puts "clock_trim: partitions from the top's register mean after ($corner, ps)\
     [top_format_gaps [top_partition_offsets $insertion $corner]]"
+  foreach leaf [[ord::get_db_block] getInsts] {
+    if {![regexp {^clkbuf_band\d+$} [$leaf getName]]} continue
+    set times {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend times [top_pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+      }
+    }
+    puts [format "clock_trim: %s after the register mean after (%s) %.1f ps" [$leaf getName] $corner \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [top_register_mean $corner]}]]
+  }
 }
 
 # Port budgets against the trimmed tree
