@@ -1,4 +1,4 @@
-# Kit-update ECO of wcs_vrf, run as stages on its routed frozen database
+# Kit-update ECO of wcs_vrf and wcs_top, run as stages on the routed frozen databases
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -108,3 +108,100 @@ eco-check-selftest:
 	  ECO_CHECK_LOGS=$(ECO_BAD)/moved
 	grep -q 'FAIL: [0-9.]*% of instances changed, over 5%' $(ECO_BAD)/moved/eco_check.log
 	@echo "eco-check-selftest: every bad input failed as expected"
+
+# Kit-update ECO of wcs_top
+# The top is read with the partition views that its frozen database was built
+# on, and its GDS takes the matching partition layout.
+ECO_TOP_FROZEN ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/final/6_final.odb
+ECO_TOP_FROZEN_SDC ?= $(basename $(ECO_TOP_FROZEN)).sdc
+ECO_TOP_VIEWS ?= $(CURDIR)/build/wcs_top/abstract
+ECO_TOP_VRF_GDS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.gds
+ECO_TOP_WORK ?= $(CURDIR)/build/eco/wcs_top
+ECO_TOP_VARIANT ?= eco
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/wcs_top/$(ECO_TOP_VARIANT)
+
+ECO_TOP_DONT_USE = $(TOP_DONT_USE) $(addsuffix _ASAP7_75t_*,$(ECO_BANNED))
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk \
+               WORK_HOME=$(ECO_TOP_WORK) PLATFORM_DIR=$(ECO_PLATFORM) FLOW_VARIANT=$(ECO_TOP_VARIANT) \
+               NUM_CORES=$(ECO_THREADS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) DONT_USE_CELLS='$(ECO_TOP_DONT_USE)' \
+               VRF_ABSTRACT=$(ECO_TOP_VIEWS) VRF_GDS=$(ECO_TOP_VRF_GDS)
+ECO_TOP_RUN = $(ECO_TOP_ORFS) run
+
+# Top stages
+.PHONY: eco-top-read eco-top-replace eco-top-repair eco-top-route eco-top
+eco-top-read: $(ECO_TOP_RESULTS)/1_eco_read.odb
+eco-top-replace: $(ECO_TOP_RESULTS)/2_eco_replace.odb
+eco-top-repair: $(ECO_TOP_RESULTS)/5_1_grt.odb
+eco-top-route: $(ECO_TOP_RESULTS)/6_final.gds
+
+eco-top: eco-top-route
+	$(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check
+
+# The read stage is the partition's own script
+$(ECO_TOP_RESULTS)/1_eco_read.odb: $(ECO_TOP_FROZEN) $(ECO_DIR)/eco_read.tcl $(ECO_DIR)/eco_common.tcl \
+                                   | $(ECO_PLATFORM)/config.mk
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(ECO_TOP_FROZEN) $(ECO_TOP_RESULTS)/1_eco_frozen.odb
+	cp $(ECO_TOP_FROZEN_SDC) $(ECO_TOP_RESULTS)/1_eco_frozen.sdc
+	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=1_eco_read
+
+$(ECO_TOP_RESULTS)/2_eco_replace.odb: $(ECO_TOP_RESULTS)/1_eco_read.odb $(ECO_DIR)/eco_top_replace.tcl \
+                                      $(ECO_DIR)/eco_common.tcl
+	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_top_replace.tcl RUN_LOG_NAME_STEM=2_eco_replace
+
+# The replacement alone takes over 3% of the top's instances, so the repair
+# gets what is left of the 5%: a share of all instances (taps included) for
+# buffers in each of setup and hold, and setup repair on the worst 5% of the
+# failing endpoints, without the resizer's last-gasp pass. The changes are
+# counted before the route, and a repaired database over the limit is set
+# aside.
+ECO_TOP_SETUP_BUFFER_PERCENT ?= 0.15
+ECO_TOP_HOLD_BUFFER_PERCENT ?= 0.15
+ECO_TOP_SETUP_ENDPOINTS ?= 5
+ECO_TOP_SETUP_MARGIN ?= 0
+
+$(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_RESULTS)/2_eco_replace.odb $(ECO_DIR)/eco_top_repair.tcl \
+                                $(ECO_DIR)/eco_common.tcl $(CURDIR)/flow/wcs_top/route_layers.tcl \
+                                $(CURDIR)/flow/wcs_top/route_layers_done.tcl
+	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_top_repair.tcl RUN_LOG_NAME_STEM=3_eco_repair \
+	  ECO_SETUP_BUFFER_PERCENT=$(ECO_TOP_SETUP_BUFFER_PERCENT) ECO_HOLD_BUFFER_PERCENT=$(ECO_TOP_HOLD_BUFFER_PERCENT) \
+	  TNS_END_PERCENT=$(ECO_TOP_SETUP_ENDPOINTS) SKIP_LAST_GASP=1 SETUP_SLACK_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
+	  || { rm -f $@; exit 1; }
+	$(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check ECO_TOP_RESULT=$@ \
+	  ECO_TOP_CHECK_LOGS=$(ECO_TOP_WORK)/checks/$(ECO_TOP_VARIANT)-repair || { mv $@ $(basename $@)-over.odb; exit 1; }
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_1_grt.odb
+	$(ECO_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
+	cp $(ECO_TOP_RESULTS)/6_1_merged.gds $@
+
+# Own check of the top, as for the partition
+ECO_TOP_RESULT ?= $(ECO_TOP_RESULTS)/6_final.odb
+ECO_TOP_CHECK_LOGS ?= $(ECO_TOP_WORK)/checks
+
+.PHONY: eco-top-check eco-top-check-selftest
+eco-top-check:
+	mkdir -p $(ECO_TOP_CHECK_LOGS)
+	set -o pipefail; FROZEN_ODB=$(abspath $(ECO_TOP_FROZEN)) ECO_ODB=$(abspath $(ECO_TOP_RESULT)) \
+	  $(ECO_OPENROAD) $(ECO_DIR)/eco_check.tcl 2>&1 | tee $(ECO_TOP_CHECK_LOGS)/eco_check.log
+	$(MAKE) --no-print-directory -f $(CURDIR)/scripts/checks.mk count-changes FROZEN_ODB=$(ECO_TOP_FROZEN) \
+	  ECO_ODB=$(ECO_TOP_RESULT) CHECKS_LOGS=$(ECO_TOP_CHECK_LOGS)
+
+# The frozen top still holds the banned cells. A copy of it with the banned
+# cells gone, but each complement made by an inverter of its own, has changed
+# too much.
+ECO_TOP_BAD = $(ECO_TOP_WORK)/selftest
+
+eco-top-check-selftest:
+	mkdir -p $(ECO_TOP_BAD)
+	! $(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check ECO_TOP_RESULT=$(ECO_TOP_FROZEN) \
+	  ECO_TOP_CHECK_LOGS=$(ECO_TOP_BAD)/banned
+	grep -q 'FAIL: [0-9]* XNOR2x2_ASAP7_75t_R left' $(ECO_TOP_BAD)/banned/eco_check.log
+	grep -q 'eco_check: 0 changed, 0.00%' $(ECO_TOP_BAD)/banned/eco_check.log
+	BAD_SOURCE=$(ECO_TOP_FROZEN) BAD_OUTPUT=$(ECO_TOP_BAD)/unshared.odb $(ECO_OPENROAD) \
+	  $(CURDIR)/tests/cases/eco_top_unshared.tcl
+	! $(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check ECO_TOP_RESULT=$(ECO_TOP_BAD)/unshared.odb \
+	  ECO_TOP_CHECK_LOGS=$(ECO_TOP_BAD)/unshared
+	grep -q 'eco_check: banned cells left 0' $(ECO_TOP_BAD)/unshared/eco_check.log
+	grep -q 'FAIL: [0-9.]*% of instances changed, over 5%' $(ECO_TOP_BAD)/unshared/eco_check.log
+	@echo "eco-top-check-selftest: every bad input failed as expected"
