@@ -377,9 +377,58 @@ little. The SDCs limit clock-path slew to 100 ps at every corner. Sign-off
 holds register clock pins to 60 ps at the typical corner, which is about the
 same edge at the slow corner.
 
-The top's tree balances each partition's clock pin, taken with the insertion
-delay that the partition's timing view gives, against the top's own
-registers, and its store SRAMs hang on the register tree as in the partition.
+The top's core tree is the project's own as well (``flow/wcs_top/clock_tree.tcl``).
+Each partition clocks its registers about 338 ps after its ``clk`` pin at SS
+(the midpoint of the clock tree paths in its timing view), so at the top the
+partition pins are clocked early and the top's own registers late by the
+same amount. The ``clk`` pin is on the north face, and the four partition pins
+lie on one vertical line, each on the face that looks at the middle region
+or at the channel beside it, so the tree is built around a hub on that line
+in the middle of the middle region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - placed
+   * - root and spine
+     - BUFx16f at the pin, then one in the channel between ``u_vrf3`` and
+       ``u_vrf2``, one at the middle region's north edge and one for each
+       75 um on to the hub
+     - on the partition pins' line, the runs over the partitions on M7
+   * - partition branches
+     - three BUFx12f from the hub to each partition pin, and BUFx6f trims
+       in front of the pin
+     - on the same line; the last buffer beside the pin, in the channel for
+       ``u_vrf0`` and ``u_vrf3``
+   * - delay chain
+     - BUFx6f, as many as match the partitions' insertion delay (16 on top
+       run 7), and trims in front of the trunk
+     - from the hub across the middle region to the trunk's first buffer
+   * - register tree
+     - as in the partition: clock gates copied to each cluster of their
+       registers, leaf buffers, one BUFx12f for each store SRAM, BUFx16f
+       taps and a binary trunk of BUFx12f, balanced by moving its buffers
+     - middle region
+   * - registers beyond the partitions
+     - a BUFx6f leaf buffer for each band, fed over the partitions from the
+       trunk level whose delay matches the way
+     - the channel between ``u_vrf2`` and ``u_vrf3`` and the strip at the
+       north edge, with a buffer in each band crossed
+
+Because the branches to ``u_vrf0`` and ``u_vrf3`` are alike, and so are those
+to ``u_vrf1`` and ``u_vrf2``, the four partitions track each other across
+the corners, and the trims only make up for the longer wires of the outer
+pair (43 ps at SS and 35 ps at FF before trims on top run 7). The top's
+registers do not track the partitions as closely: the chain's buffers fall
+to about half their delay at FF, and the partitions' insertion, which has
+more wire in it, to 64%. The chain's length and the trims are therefore
+chosen together for the smallest offset between each partition and the
+top's register mean at the worse of SS and FF, and they are set again on
+the global route and on the extracted first route of the repair round
+(``clock_trim.tcl``), where chain buffers may also be taken out. The ring
+clock's tree is made by the tree builder.
 
 Test
 ----

@@ -289,3 +289,30 @@ router's total. Each run has a short record in this folder.
      - not reached
      - not read
      - ``wcs_vrf-clock-tree-1.rst``
+   * - wcs_vrf clock tree 5 through the mended repair round (variant ``treefinal5``)
+     - repair round on the first route to GDS, sign-off
+     - -24.5
+     - -92.8
+     - -5.1 at SS, -3.7 at FF
+     - 0
+     - pass
+     - 4,832.9 (55.8% utilization)
+     - ``wcs_vrf-clock-tree-1.rst``
+   * - wcs_vrf clock tree 5, repair round with slew and setup margins (variant ``treefinal6``)
+     - repair round on the first route to GDS, sign-off of timing and layout groups
+     - -22.0
+     - -88.0
+     - -12.0 at SS, -4.6 at FF
+     - 0
+     - not run
+     - not read
+     - ``wcs_vrf-clock-tree-1.rst``
+   * - wcs_top route 7 (the top's own clock structure; views of wcs_vrf clock tree 5)
+     - placement to GDS, sign-off of timing and layout groups, flat timing
+     - -29.9
+     - -205.7
+     - +3.4 (every corner)
+     - 0
+     - pass
+     - 67.9% utilization
+     - ``wcs_top-route-7.rst``

@@ -291,3 +291,92 @@ net's route, whatever route it starts from: the net joins
 ``data_o[82]``'s QN to ``data_x[82]``'s SI 4 um above it and to an inverter,
 and the error names a net of two pins, so the resizer had changed it
 before it failed. It stays open.
+
+The repair round mended: clock tree 5 routed and signed off (``treefinal5``, ``treefinal6``)
+--------------------------------------------------------------------------------------------
+
+The resizer builds the tree of a net that it changes from that net's global
+route when the global route is its source of parasitics, and for
+``_00739_`` the stored route reaches one of the two load cells. The repair
+round now sets placement as the source before it reads the extracted SPEF,
+so every net keeps its extracted values and only the nets that the repair
+changes are estimated, by Steiner trees (commit d81c058). With that,
+``repair_design`` passed, and setup repair then stopped on a buffer removal::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Removing a buffer merges the global routes of its two nets, the step that
+the top had already met as GRT-0013, so setup repair keeps its buffers in
+this round at both levels now (``SKIP_BUFFER_REMOVAL``). Clock tree 5's first
+route then went through the round and the second route to GDS (``make
+VRF_VARIANT=tree5 VRF_FINAL_VARIANT=treefinal5 .../treefinal5/6_final.gds``,
+8 threads). The whole sign-off on it (``signoff run`` on a copy of
+``signoff/wcs_vrf.toml`` pointed at ``treefinal5``, ``-j 4``, out folder
+``build/signoff/wcs_vrf_tree5``) passed 25 checks and failed these::
+
+  FAIL  electrical   slew/func/SS: 25 pins over; worst _25299_/B1 0.3749 ns (at most 0.32)
+  FAIL  slack        setup/func/SS: -0.024513 ns, sw_in_data[199] to u_swap_in.g_entry[5].row[199]$_DFF_P_/D; 10 of 16658
+                     hold/func/SS: -0.005115 ns, wb_data[44] to u_issue.write_data[44]$_DFF_P_/D; 2 of 16658
+                     hold/func/FF: -0.00366 ns, wb_data[77] to u_issue.write_data[77]$_DFF_P_/D; 13 of 16658
+  FAIL  clocks       slew/func/TT: 61.924 ps (at most 60), u_swap_out.sw_out_data[28]$_DFF_P_/CLK; 1 of 7384
+
+The round's own estimate had read no slew violation left and setup +4.8 ps,
+so the second route moved 25 slews past the limit and the swap-in paths by
+about 29 ps. ``_25299_/B1`` read 366 ps before the round, which reported it
+repaired. The round therefore repairs with a margin now, 15% on slew and
+10 ps on setup (``SLEW_MARGIN``, ``SETUP_SLACK_MARGIN``), and the same first
+route was taken through it again (variant ``treefinal6``; timing and layout
+groups of sign-off only, out folder ``build/signoff/wcs_vrf_tree6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock tree 3
+     - ``treefinal5``
+     - ``treefinal6``
+   * - setup WNS at SS (ps)
+     - -9.2 (3 endpoints)
+     - -24.5 (10)
+     - -22.0 (7)
+   * - hold WNS (ps)
+     - -0.24 at FF (2)
+     - -5.1 at SS (2), -3.7 at FF (13)
+     - -12.0 at SS (3), -4.6 at FF (17)
+   * - pins over the 320 ps slew limit at SS
+     - 18 (326.5 ps)
+     - 25 (374.9 ps)
+     - 5 (367.7 ps)
+   * - register skew at SS (ps)
+     - 69.8
+     - 57.5
+     - not read
+   * - port registers from their mean (ps)
+     - 26.0
+     - 32.8
+     - not read
+   * - mean insertion at SS (ps)
+     - 351.8
+     - 354.7
+     - not read
+   * - worst register clock pin slew at TT (ps)
+     - 61.8
+     - 61.9
+     - not read
+   * - static IR drop (worst rail)
+     - 0.957%
+     - 0.883%
+     - not read
+
+Clock tree 5 meets the register skew target of 60 ps at sign-off for the
+first time (57.5 ps). What is left: the swap-in setup class (each
+``sw_in_data`` bit fans out to eight entry flops across the north band, with
+the hold cells that its zero minimum input delay calls for), hold on a few
+west inputs whose I registers sit behind a late leaf (the launch counts from
+the reference register's early arrival and the capture from the I
+register's late one, with no common-path credit between the two, so about
+35 ps of the 5% derate falls on these paths; the round left them at
+-5.5 ps, with setup slack to spare), five slew pins, and one register clock
+pin at 61.9 ps at TT behind a clock gate copy with two registers 25 um apart.
+``treefinal6`` is what the committed flow builds from clock tree 5's first
+route; the clean ``make signoff`` of commit d81c058 is its run from scratch.
