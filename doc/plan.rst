@@ -397,6 +397,10 @@ in the middle of the middle region:
        ``u_vrf2``, one at the middle region's north edge and one for each
        75 um on to the hub
      - on the partition pins' line, the runs over the partitions on M7
+   * - hub drivers
+     - one BUFx16f for each branch and one for the chain, all driven by the
+       spine's last buffer
+     - at the hub
    * - partition branches
      - three BUFx12f from the hub to each partition pin, and BUFx6f trims
        in front of the pin
@@ -427,8 +431,12 @@ more wire in it, to 64%. The chain's length and the trims are therefore
 chosen together for the smallest offset between each partition and the
 top's register mean at the worse of SS and FF, and they are set again on
 the global route and on the extracted first route of the repair round
-(``clock_trim.tcl``), where chain buffers may also be taken out. The ring
-clock's tree is made by the tree builder.
+(``clock_trim.tcl``), where chain buffers may also be taken out. Every net
+of the tree that crosses a partition runs about 117 um on M7 with no place
+for a repeater, and at M7's own width the far end of such a run reached
+113 ps of slew at SS (top route 7), so those nets take a non-default rule of
+twice M7's width and spacing. The ring clock's tree is made by the tree
+builder.
 
 Test
 ----

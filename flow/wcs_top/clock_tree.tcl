@@ -144,6 +144,19 @@ lappend points {*}[top_between $last $hub [expr {int(ceil($length / $spine_step)
 set hub_buffer [top_line $spine_master clk_spine $root $points]
 puts "clock_tree: root at the pin, spine of [llength $points] buffers to the hub at [format {%.1f %.1f} {*}$hub]"
 
+# One driver at the hub for each branch and for the chain, so that the spine's
+# last net stays a few microns long. With one driver for all five, the ends of
+# that net reached 111 ps of slew at SS (top route 7).
+proc top_hub_driver {name} {
+  lassign $::top_hub x y
+  set driver [tree_buffer $::top_hub_master clk_hub_$name $x $y]
+  [$driver findITerm A] connect [[$::top_hub_buffer findITerm Y] getNet]
+  return $driver
+}
+set ::top_hub $hub
+set ::top_hub_buffer $hub_buffer
+set ::top_hub_master $spine_master
+
 # Partition branches
 # Each branch has the same number of buffers: the sites on either side of a
 # partition that it crosses, the pin's driver beside the pin (in the channel
@@ -163,7 +176,7 @@ foreach iterm $partitions {
     error "the branch to $partition needs [llength $sites] buffers, more than $branch_stages"
   }
   set points [concat [top_between $hub [lindex $sites 0] [expr {$branch_stages - [llength $sites]}]] $sites]
-  set driver [top_line $branch_master clk_branch_$partition $hub_buffer $points]
+  set driver [top_line $branch_master clk_branch_$partition [top_hub_driver $partition] $points]
   $iterm disconnect
   $iterm connect [[$driver findITerm Y] getNet]
 }
@@ -210,14 +223,13 @@ proc top_chain {count} {
   }
   set input [$::top_trunk findITerm A]
   $input disconnect
-  set driver [top_line $::top_chain_master clk_chain $::top_hub_buffer $points]
+  set driver [top_line $::top_chain_master clk_chain $::top_chain_driver $points]
   $input connect [[$driver findITerm Y] getNet]
   global_connect
   detailed_placement
   estimate_parasitics -placement
 }
-set ::top_hub $hub
-set ::top_hub_buffer $hub_buffer
+set ::top_chain_driver [top_hub_driver chain]
 set ::top_trunk $trunk
 set ::top_trunk_x $trunk_x
 set ::top_trunk_y $trunk_y
@@ -381,6 +393,37 @@ foreach entry $outlying_leaves {
     $name [expr {-[dict get $gaps slow]}] [expr {-[dict get $gaps fast]}] $trim_count \
     [expr {-[top_leaf_gap $leaf slow]}] [expr {-[top_leaf_gap $leaf fast]}]]
 }
+
+# Wide M7 over the partitions
+# A clock net that crosses a partition runs about 117 um on M7 with no place
+# for a repeater, and at M7's own width those nets reached 105 to 113 ps of
+# slew at SS (top route 7), over the SDC's 100 ps. They are routed at twice
+# M7's width and spacing, with the other layers as they are.
+set tech [$db getTech]
+set wide [odb::dbTechNonDefaultRule_create $block clock_over_partitions]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} continue
+  set rule [odb::dbTechLayerRule_create $wide $layer]
+  set scale [expr {[$layer getName] eq "M7" ? 2 : 1}]
+  $rule setWidth [expr {$scale * [$layer getWidth]}]
+  $rule setSpacing [expr {$scale * [$layer getSpacing]}]
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  lassign [[$net getFirstOutput] getAvgXY] - x y
+  set from [top_band_of $bands $x $y]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {[top_band_of $bands $x $y] ne $from} {
+      $net setNonDefaultRule $wide
+      incr crossing
+      break
+    }
+  }
+}
+puts "clock_tree: $crossing clock nets that cross a partition at twice M7's width"
 
 # Ring clock
 # The tree builder makes the ring clock's tree, and it is given the ring
