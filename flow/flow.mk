@@ -82,10 +82,12 @@ VRF_FINAL_DIRS = $(foreach kind,results logs reports objects,$(VRF_WORK)/$(kind)
 # clock tree 5 that merge found no route segment at a pin (GRT-0703).
 # Hold misses that the repair leaves on paths from the input ports are padded
 # at their endpoints with these cells, smallest first (hold_pad.tcl), at both
-# levels. BUFx4f, because a BUFx2 in front of a partition pin gave the pin's
-# internal load a 224 ps edge against the 148 ps limit of the view (top route 7,
-# 64 pins at SS).
-HOLD_PAD_CELLS = BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R
+# levels. A BUFx2 in front of a partition pin gives the pin's internal load
+# a 224 ps edge against the 148 ps limit of the view (top route 7, 64 pins at
+# SS); BUFx4f pads gain less hold for their setup, and on top route 8 three of
+# them on each west input took 42.7 ps of setup from 280 endpoints, so the
+# BUFx2 pads stay until the pad drives the pin with a stronger last cell.
+HOLD_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 VRF_FINAL_ORFS = $(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_FINAL_VARIANT) \
                  HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)' SKIP_BUFFER_REMOVAL=1 \
                  SLEW_MARGIN=15 SETUP_SLACK_MARGIN=10 ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \

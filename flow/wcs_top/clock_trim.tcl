@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trim_cell BUFx6f_ASAP7_75t_L
 set stage $::top_trim_stage
+if {![info exists ::top_trim_leaves]} {
+  set ::top_trim_leaves 1
+}
 
 set insertion [dict create \
   slow [top_view_insertion $::env(VRF_ABSTRACT)/wcs_vrf_slow.lib] \
@@ -64,7 +67,7 @@ puts [format "clock_trim: %+d core buffers, partition changes %s, worst offset %
 # mean by its own trim buffers alone, as near as it can be at both corners.
 set leaf_changes {}
 foreach leaf [$block getInsts] {
-  if {![regexp {^clkbuf_band\d+$} [$leaf getName]]} continue
+  if {!$::top_trim_leaves || ![regexp {^clkbuf_band\d+$} [$leaf getName]]} continue
   set name [$leaf getName]
   set moves 0
   set feed $leaf
