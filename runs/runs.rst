@@ -316,3 +316,12 @@ router's total. Each run has a short record in this folder.
      - pass
      - 67.9% utilization
      - ``wcs_top-route-7.rst``
+   * - wcs_top route 8 (route 7's placement; hub drivers, wide M7 over the partitions, BUFx4f hold pads)
+     - tree stage to GDS, sign-off of timing and layout groups, flat timing
+     - -42.7
+     - -4615.1 (flow report)
+     - passes (every corner)
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-route-7.rst``

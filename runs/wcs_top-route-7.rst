@@ -180,3 +180,47 @@ Not run on this layout: DRC, LVS, equivalence, the bench, the scan checks.
 The insertion delay (about 760 ps to the registers at SS) is far from the
 target of about 450 ps: the partitions' own 338 ps, the spine of about
 380 um from the north pin, and a chain that must match them.
+
+Top route 8: hub drivers and wide M7 over the partitions
+--------------------------------------------------------
+
+Top route 8 is route 7's placement (copied into ``build/wcs_top8``) taken
+from the tree stage to GDS with commit 0b8e130's tree: one BUFx16f at the
+hub for each branch and for the chain, and a non-default rule of twice M7's
+width and spacing on the 7 nets that cross a partition. Its repair round was
+started again with BUFx4f hold pads once the first start had written its log
+(the first start was stopped before its repair).
+
+At the tree stage the outer and the inner partitions now match exactly
+(``u_vrf0`` and ``u_vrf3`` -27.1 and -27.2 ps, ``u_vrf1`` and ``u_vrf2``
+-15.0 ps at SS), the global route has no overflow, and on the final layout
+the four partition clock pins lie within 4.1 ps of each other at SS and the
+partitions' registers within 3.3 ps of each other's mean in flat timing.
+Every spine, hub and branch pin is under 100 ps (worst 82.2 ps at SS, route
+7: 113.2 ps). Flat timing (``build/wcs_top8/flat``): DR-10 -37.0 to +13.8 ps
+at SS and -24.7 to +18.9 ps at FF, hold passes at both corners (+8.6 and
++3.3 ps), setup -40.5 ps.
+
+Two things went wrong, and both are undone at commit 71e650f:
+
+- On the extracted first route the swap command and phase registers read
+  118 and 228 ps late, where the global route had them early, and the trim
+  fed them from 4 and 13 buffers higher. On the final route the command
+  registers came about 300 ps early (the top's registers spread 295 ps in
+  flat timing) and the moved feeds had 134.6 and 241.5 ps of slew. Route 7
+  and the clean run of d81c058 had signed those registers off within the
+  port-register limit without such a change, so the extracted trim leaves
+  them alone now.
+- The BUFx4f hold pads gain 12.1 ps of hold for 29.7 ps of setup (the L
+  flavour gained nothing), and three of them on each west input took setup
+  to -42.7 ps on 280 endpoints at sign-off. BUFx2 pads are back.
+
+Sign-off, timing and layout groups (``build/signoff/wcs_top8``)::
+
+  OPEN  slack       setup/func/SS: -0.042662 ns, wb_data[220] to u_vrf0/wb_data[220]; 280 of 8946 endpoints;
+                    hold passes at every corner
+  OPEN  electrical  slew/func/SS: 61 pins over; worst fill[3].u_fill_engine.sw_in_data[210]$_DFF_P_/SE 0.4233 ns
+
+The ring tree, made by the tree builder from the north pin, read 174.7 ps at
+its root buffer's input (route 7: 98.3 ps): its root sits among the ring
+registers in the middle region, about 380 um from the pin, on one net.

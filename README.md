@@ -52,6 +52,11 @@ time (partition I and O registers -39.0 to +20.2 ps from the mean at SS,
 port registers lie within 41.5 ps of their mean, and setup is -29.9 ps (drain
 data from `u_vrf0` into the store). Hold misses that the resizer leaves on
 paths from input ports are padded at their endpoints (`flow/common/hold_pad.tcl`).
+Top route 8 added a hub driver for each branch and wide M7 on the nets that
+cross a partition: the four partitions then lie within 3.3 ps of each other
+in flat timing and every spine and branch pin is under the 100 ps clock
+slew limit; two of its changes made things worse and were undone (see the
+record).
 
 **Kit update and ECOs.** `make kit-update` builds the updated platform under
 `build/kit` and its own check counts the change
@@ -140,21 +145,25 @@ for the register comparison with the RTL.
 - The top's insertion delay is about 760 ps at SS against a target of about
   450 ps (the partitions' own 338 ps, about 380 um of spine from the north
   pin, and a chain to match).
-- Clock-path slew at the top: four tree pins at 104.7 to 113.2 ps at SS on
-  top route 7, at the ends of the 117 um runs of M7 over a partition and of
-  the hub's net. The nets that cross a partition are now routed at twice M7's
-  width and the hub has a driver for each branch (top route 8,
-  `runs/wcs_top-route-7.rst`).
-- The swap command registers in the north strip came 89.5 ps late on top
-  route 7's extracted route, where the global route had read them early; the
-  trim now feeds them from higher up the tree, not yet through a whole run.
-- The scan enable pins of some top registers miss the slew limit at TT and
-  FF (380.5 ps on top route 7) although the repair round releases `scan_en`
-  for its slew repair; not understood.
+- Clock-path slew at the top: on top route 7 four tree pins read 104.7 to
+  113.2 ps at SS at the ends of the 117 um runs of M7 over a partition and
+  of the hub's net; with wide M7 and hub drivers (top route 8) those pins
+  pass (82.2 ps worst), but the ring tree's root net from the north pin read
+  174.7 ps, as the tree builder left about 380 um of it unbuffered.
+- The swap command and phase registers beyond the partitions read 89 to
+  228 ps late on the extracted first route where the global route had them
+  early, yet signed off within the port-register limit on the final routes
+  of top route 7 and of the clean run; the trim on the extracted route
+  therefore leaves them alone. Keeping those registers in the middle region
+  would remove the question.
+- The scan enable pins of some top registers miss the slew limit (423 ps on
+  top route 8) although the repair round releases `scan_en` for its slew
+  repair; not understood.
 - Hold left by the resizer on input paths is padded at the endpoints by
-  `hold_pad.tcl`; its pads are BUFx4f since top route 7, where BUFx2 pads
-  broke the partition inputs' slew limit. That change has not been through
-  a whole run at the top.
+  `hold_pad.tcl` with BUFx2 cells. In front of a partition pin such a pad
+  gives the pin a 224 ps edge against the view's 148 ps limit (64 pins on top
+  route 7); BUFx4f pads cost too much setup (top route 8). A pad whose last
+  cell is strong is the next step.
 - Balancing on the global route can only move buffers: a cell changed on an
   incrementally routed design stops the resizer with EST-0104
   (`runs/wcs_vrf-clock-tree-1.rst`).
