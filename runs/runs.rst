@@ -325,3 +325,12 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``wcs_top-route-7.rst``
+   * - clean ``make signoff`` of commit d81c058 (both levels from RTL, sign-off, own checks)
+     - synthesis to GDS at both levels, sign-off, own checks
+     - -22.0 (partition), -28.9 (top)
+     - -87.9 (partition)
+     - -12.0 at SS (partition), -17.0 at FF (top)
+     - 0
+     - pass at both levels
+     - 4,840.7 and 3,997.6
+     - ``clean-pass-2.rst``

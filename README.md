@@ -19,10 +19,16 @@ request decode on the west, operand registers on the east. The placed top
 
 ## Status
 
-The design is **not signed off**. `make signoff` was last run whole from a
-clean checkout at commit 3a9b1f1 (`runs/clean-pass.rst`); a second clean run
-at commit d81c058 is recorded in `runs/clean-pass-2.rst`. Every figure below
-names its run.
+The design is **not signed off**. `make signoff` ran whole from a clean
+checkout at commit d81c058 in 238 minutes (`runs/clean-pass-2.rst`): the
+partition reads SIGNOFF OPEN (24 checks pass; setup, hold and slew on a few
+inputs and one TT clock pin stand in `signoff/pending`), the top SIGNOFF
+FAIL on a stale pending row alone (24 pass; its `clocks` check itself
+passes), and every own script passes except the top's clock report. Review
+finding DR-10 holds in that run's flat timing. The commits after it (the
+endpoint hold pad, the top tree's hub drivers and wide M7, the top's ECO)
+were run on their own (top routes 7 and 8), not from a clean checkout.
+Every figure below names its run.
 
 **Partition clock tree.** The partition has a tree of its own
 (`flow/wcs_vrf/clock_tree.tcl`, with the shared procedures in
