@@ -328,7 +328,7 @@ router's total. Each run has a short record in this folder.
    * - clean ``make signoff`` of commit d81c058 (both levels from RTL, sign-off, own checks)
      - synthesis to GDS at both levels, sign-off, own checks
      - -22.0 (partition), -28.9 (top)
-     - -87.9 (partition)
+     - -88.0 (partition)
      - -12.0 at SS (partition), -17.0 at FF (top)
      - 0
      - pass at both levels
