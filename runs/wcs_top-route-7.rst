@@ -224,3 +224,23 @@ Sign-off, timing and layout groups (``build/signoff/wcs_top8``)::
 The ring tree, made by the tree builder from the north pin, read 174.7 ps at
 its root buffer's input (route 7: 98.3 ps): its root sits among the ring
 registers in the middle region, about 380 um from the pin, on one net.
+
+Variant ``final3``: leaves left alone on the extracted route
+------------------------------------------------------------
+
+Route 7's first route was taken once more through the repair round and the
+second route with commit 71e650f's trims (the leaves beyond the partitions
+left as the global route set them) and a BUFx4f as the last hold pad in
+front of a partition pin (not committed). Sign-off, slack and electrical only
+(``build/signoff/wcs_top7_final3``)::
+
+  FAIL  slack       setup/func/SS: -0.040694 ns, u_vrf0/sw_out_data[65] to u_swap_store.bank[2].macro[0]...wd_in[65]; 43 endpoints
+                    hold/func/FF: -0.059165 ns, swap_cmd_simd[1] to u_swap_ctrl.command_simd[1]$_DFF_P_/D; 13 endpoints
+  FAIL  electrical  slew/func/SS: 70 pins over; worst u_swap_store.bank[0].address[0][6]$_DFF_P_/SE 0.4108 ns
+
+Left alone, the swap command registers came late and their inputs missed
+hold; with their one trim taken out (route 7 itself) they had signed off.
+So the trim on the extracted route sets the leaves' trims again but no
+longer moves their feed (commit after 71e650f), which is what route 7 and
+the clean run of d81c058 ran. The strong last pad did not show a gain here
+and was not kept.

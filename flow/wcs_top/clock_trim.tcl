@@ -15,6 +15,9 @@ set stage $::top_trim_stage
 if {![info exists ::top_trim_leaves]} {
   set ::top_trim_leaves 1
 }
+if {![info exists ::top_move_feeds]} {
+  set ::top_move_feeds 1
+}
 
 set insertion [dict create \
   slow [top_view_insertion $::env(VRF_ABSTRACT)/wcs_vrf_slow.lib] \
@@ -117,7 +120,7 @@ foreach leaf [$block getInsts] {
   set late [expr {[dict get $gaps slow] + $best_change * [dict get $step slow]}]
   regexp {^clkbuf_band(\d+)$} $name -> band
   set first [$block findInst clk_band${band}_1]
-  if {$late > [dict get $step slow] / 2 && $first ne "NULL"} {
+  if {$::top_move_feeds && $late > [dict get $step slow] / 2 && $first ne "NULL"} {
     set feed [[[[$first findITerm A] getNet] getFirstOutput] getInst]
     while {$up < round($late / [dict get $step slow])} {
       set parent [[[$feed findITerm A] getNet] getFirstOutput]

@@ -9,14 +9,15 @@ if {[namespace which ::clock_arrival::latencies] eq ""} {
 }
 detailed_placement
 set ::top_trim_stage "extracted first route"
-# The leaves beyond the partitions are left as the global route set them. On
-# the extracted first route they read 89 to 228 ps late where the global
-# route had them early (top routes 7 and 8, and the clean run of d81c058),
-# and signed off within the port-register limit on the final route of top
-# route 7 and of that clean run. Fed from higher up on that reading, the swap
-# command registers came 188 ps early and their inputs missed setup by
-# 145 ps (top route 8).
-set ::top_trim_leaves 0
+# The leaves beyond the partitions keep their feed here and only have their
+# trims set. On the extracted first route they read 89 to 228 ps late where
+# the global route had them early (top routes 7 and 8, the clean run of
+# d81c058). Fed from higher up on that reading, the swap command registers
+# came 300 ps early and their inputs missed setup by 145 ps (top route 8);
+# left alone, they came late and their inputs missed hold by 59 ps at FF
+# (top route 7, variant final3); with their trims taken out they signed off
+# (top route 7 and the clean run).
+set ::top_move_feeds 0
 source [file join [file dirname [info script]] clock_trim.tcl]
 
 # Timing is read again from a fresh extraction, as on the retrim at global
