@@ -158,10 +158,11 @@ for the register comparison with the RTL.
   174.7 ps, as the tree builder left about 380 um of it unbuffered.
 - The swap command and phase registers beyond the partitions read 89 to
   228 ps late on the extracted first route where the global route had them
-  early, yet signed off within the port-register limit on the final routes
-  of top route 7 and of the clean run; the trim on the extracted route
-  therefore leaves them alone. Keeping those registers in the middle region
-  would remove the question.
+  early. Feeding them from higher up on that reading broke setup on their
+  inputs (top route 8), leaving them alone broke hold (variant `final3`),
+  and taking out their trims, as top route 7 and the clean run did, signed
+  off; the trim on the extracted route does that now. Keeping those
+  registers in the middle region would remove the question.
 - The scan enable pins of some top registers miss the slew limit (423 ps on
   top route 8) although the repair round releases `scan_en` for its slew
   repair; not understood.
