@@ -86,13 +86,27 @@ VRF_FINAL_DIRS = $(foreach kind,results logs reports objects,$(VRF_WORK)/$(kind)
 # a 224 ps edge against the 148 ps limit of the view (top route 7, 64 pins at
 # SS); BUFx4f pads gain less hold for their setup, and on top route 8 three of
 # them on each west input took 42.7 ps of setup from 280 endpoints, so the
-# BUFx2 pads stay until the pad drives the pin with a stronger last cell.
+# pads are BUFx2 and a padded partition pin gets one BUFx4f as its last cell,
+# where setup allows (the top only; the partition has no block pins).
 HOLD_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+HOLD_PAD_BLOCK_CELL = BUFx4f_ASAP7_75t_L
+# Nets over 85% of the libraries' 320 ps slew limit on the extracted first
+# route are buffered before the repair (slew_extracted.tcl), the same 15% that
+# the repair itself keeps.
+SLEW_EXTRACTED_LIMIT = 272
+# A register clock pin at 72 ps at SS reads about 57 ps at TT (0.78 on
+# treefinal7's worst pin), under sign-off's 60 ps.
+VRF_CLOCK_LEAF_SLEW = 72
+# Input paths are padded to 12 ps of hold, 7 ps over the repair's margin, to
+# cover the 9 ps by which the west inputs read worse at FF after the second
+# route (treefinal7).
+VRF_HOLD_PAD_MARGIN = 12
 VRF_FINAL_ORFS = $(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_FINAL_VARIANT) \
                  HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)' SKIP_BUFFER_REMOVAL=1 \
                  SLEW_MARGIN=15 SETUP_SLACK_MARGIN=10 ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  ROUTE_REPAIR_HOLD_PERCENT=25 ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
-                 ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_vrf.func.sdc
+                 ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_vrf.func.sdc ROUTE_REPAIR_CLOCK_LEAF_SLEW=$(VRF_CLOCK_LEAF_SLEW) \
+                 ROUTE_REPAIR_HOLD_PAD_MARGIN=$(VRF_HOLD_PAD_MARGIN) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT)
 
 $(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl
 	mkdir -p $(VRF_FINAL_DIRS)
@@ -118,6 +132,15 @@ picture-vrf: place-vrf
 	  RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(VRF_RESULTS)/$(VRF_VARIANT)/3_place.odb \
 	  PICTURE_PNG=$(VRF_WORK)/wcs_vrf_place.png PICTURE_RESOLUTION=0.25
 	convert $(VRF_WORK)/wcs_vrf_place.png -resize 70% -colors 16 $(VRF_WORK)/wcs_vrf_place.png
+
+# Layout picture of the routed partition, on the final database that
+# finish-vrf wrote
+.PHONY: picture-vrf-routed
+picture-vrf-routed:
+	$(VRF_ORFS) NUM_CORES=1 FLOW_VARIANT=$(VRF_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_routed PICTURE_ODB=$(VRF_FINAL)/6_final.odb PICTURE_ROUTED=1 \
+	  PICTURE_PNG=$(VRF_WORK)/wcs_vrf_routed.png PICTURE_RESOLUTION=0.25
+	convert $(VRF_WORK)/wcs_vrf_routed.png -resize 70% -colors 32 $(VRF_WORK)/wcs_vrf_routed.png
 
 # CI: through global placement, then hold the placed design to its constraints,
 # macros and supplies. A constraint that names nothing shows only as an STA

@@ -110,6 +110,7 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
                  ROUTE_REPAIR_CLOCK_TCL=$(CURDIR)/flow/wcs_top/route_clock_trim.tcl \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_top.func.sdc \
                  ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
+                 ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT) \
                  SKIP_BUFFER_REMOVAL=1
 
 $(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl
@@ -169,6 +170,14 @@ picture-top: place-top
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_WORK)/wcs_top_place.png PICTURE_RESOLUTION=0.25
 	convert $(TOP_WORK)/wcs_top_place.png -resize 30% -colors 16 $(TOP_WORK)/wcs_top_place.png
+
+# Layout picture of the routed top, on the final database that finish-top wrote
+.PHONY: picture-top-routed
+picture-top-routed:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_routed PICTURE_ODB=$(TOP_FINAL)/6_final.odb PICTURE_ROUTED=1 \
+	  PICTURE_PNG=$(TOP_WORK)/wcs_top_routed.png PICTURE_RESOLUTION=0.25
+	convert $(TOP_WORK)/wcs_top_routed.png -resize 30% -colors 32 $(TOP_WORK)/wcs_top_routed.png
 
 # Supply feed points under the bump array, for the sign-off configuration
 .PHONY: power-sources-top

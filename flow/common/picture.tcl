@@ -1,4 +1,4 @@
-# Layout picture of a placed level as a PNG
+# Layout picture of a placed or routed level as a PNG
 
 read_db $::env(PICTURE_ODB)
 
@@ -13,6 +13,11 @@ gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 } false

@@ -11,6 +11,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_first_route.odb 5_0_first_route.sdc
 
+# The stock stages each bar DONT_USE_CELLS after loading; load_design alone
+# does not. Without it the repair below took any cell of the libraries: on
+# partition variant treefinal7 it turned 357 of the HB1/HB2 hold cells into the
+# barred HB4xp67, one of which drove three swap-in entry flops with a 309 ps
+# edge and 240 ps of delay on the worst setup path (-36.2 ps at SS).
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc route_repair_extract {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -71,6 +78,17 @@ global_route -start_incremental
 if {[info exists ::env(ROUTE_REPAIR_CLOCK_TCL)] && $::env(ROUTE_REPAIR_CLOCK_TCL) ne ""} {
   source $::env(ROUTE_REPAIR_CLOCK_TCL)
 }
+
+# Clock leaves and slew misses that the placement estimate hides, on the
+# extracted values
+set clock_leaves [expr {[info exists ::env(ROUTE_REPAIR_CLOCK_LEAF_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_LEAF_SLEW) ne ""}]
+if {$clock_leaves} {
+  source [file join [file dirname [info script]] clock_leaf_size.tcl]
+  clock_leaf_find
+}
+if {![info exists ::env(ROUTE_REPAIR_SLEW_EXTRACTED)] || $::env(ROUTE_REPAIR_SLEW_EXTRACTED)} {
+  source [file join [file dirname [info script]] slew_extracted.tcl]
+}
 unset_dont_use [get_lib_cells $::env(ROUTE_REPAIR_HOLD_CELLS)]
 
 # Slew and capacitance, with scan_en released
@@ -94,6 +112,9 @@ if {[info exists ::env(ROUTE_REPAIR_HOLD_PAD_CELLS)] && $::env(ROUTE_REPAIR_HOLD
   source [file join [file dirname [info script]] hold_pad.tcl]
 }
 set_dont_use [get_lib_cells $::env(ROUTE_REPAIR_HOLD_CELLS)]
+if {$clock_leaves} {
+  clock_leaf_apply
+}
 
 # Legalise new and resized cells around the fixed rest
 set changed {}

@@ -1,0 +1,170 @@
+# Slew misses that only the extracted layout shows, buffered before the repair
+
+# The repair round estimates every net by placement (route_repair.tcl), and on
+# that estimate repair_design finds fewer slew misses than the extraction shows:
+# on top route 7 the extracted first route had more than 100 pins over the
+# limit and repair_design found 33. The misses it does not see are of two kinds:
+#  - nets with many loads, whose routed tree runs through the loads' M1 and M2
+#    pin access: a BUFx24 driving 85 scan-enable pins over a 15 x 24 um area
+#    had 117 ps of wire delay and a 352 ps edge at the far pins, extracted;
+#  - long wires from a weak driver: an input port's BUFx2 to its port buffer
+#    (partition input488/A, 398 ps), a BUFx3 to the next repeater of a run over
+#    a partition (top repeater30895/A, 363 ps), a hold cell with several loads.
+# Each net with a load or driver pin over the limit, as extracted, gets
+# buffers: loads beyond SLEW_EXTRACTED_GROUP are split into
+# groups by halving the longer side of their box until each group is small
+# enough, and each group gets a buffer at its centroid; a net with fewer loads
+# gets one buffer next to its driver, which drives the whole wire in the
+# driver's place. Clock nets are left to the clock tree. The nets are listed on
+# the extracted values before the first change; the repair that follows sees
+# the new nets by its own estimate.
+set slew_cell [expr {[info exists ::env(SLEW_EXTRACTED_CELL)] ? $::env(SLEW_EXTRACTED_CELL) : "BUFx4f_ASAP7_75t_L"}]
+set slew_group [expr {[info exists ::env(SLEW_EXTRACTED_GROUP)] ? $::env(SLEW_EXTRACTED_GROUP) : 16}]
+if {![llength [get_lib_cells -quiet $slew_cell]]} {
+  error "slew_extracted: no cell $slew_cell in the libraries"
+}
+set slew_block [ord::get_db_block]
+set slew_dbu [$slew_block getDbUnitsPerMicron]
+
+# Net ends in the database
+proc slew_iterm_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Groups of loads, halved on the longer side of their box
+proc slew_split {loads group} {
+  if {[llength $loads] <= $group} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [slew_split [lrange $sorted 0 [expr {$half - 1}]] $group] \
+                 [slew_split [lrange $sorted $half end] $group]]
+}
+
+# Pins over the limit, as extracted
+# The report is read line by line; a line that names a pin and does not parse
+# stops the step.
+# With SLEW_EXTRACTED_LIMIT (ps) the design's limit is lowered for this
+# report alone and then lifted far above the libraries' own, which stand
+# again. Hold cells that drive a 50 um wire passed on the first route and
+# read 335 to 373 ps after the second (partition variant treefinal9).
+if {[info exists ::env(SLEW_EXTRACTED_LIMIT)] && $::env(SLEW_EXTRACTED_LIMIT) ne ""} {
+  set_max_transition $::env(SLEW_EXTRACTED_LIMIT) [current_design]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set slew_report [sta::redirect_string_end]
+if {[info exists ::env(SLEW_EXTRACTED_LIMIT)] && $::env(SLEW_EXTRACTED_LIMIT) ne ""} {
+  set_max_transition 100000 [current_design]
+}
+set slew_nets [dict create]
+set slew_pins 0
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+    error "slew_extracted: unparsed line: $line"
+  }
+  incr slew_pins
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    # A port of the design: its net is found through the port.
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      error "slew_extracted: no pin or port $name"
+    }
+    set net [get_nets -quiet -of_objects $port]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {[llength $net] != 1} continue
+  dict set slew_nets [get_full_name $net] $net
+}
+puts "slew_extracted: $slew_pins pins over the limit on [dict size $slew_nets] nets, as extracted"
+
+set slew_buffers 0
+set slew_fixed 0
+set slew_skipped 0
+
+# Drivers and loads, all read before the first buffer goes in
+set slew_jobs {}
+dict for {net_name net} $slew_nets {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || $db_net eq ""} {
+    error "slew_extracted: no net $net_name in the database"
+  }
+  if {[$db_net getSigType] in {POWER GROUND CLOCK} || [$db_net isSpecial]} {
+    incr slew_skipped
+    continue
+  }
+  set clock_pins 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[sta::is_clock $pin]} {
+      incr clock_pins
+    }
+  }
+  if {$clock_pins} {
+    incr slew_skipped
+    continue
+  }
+
+  set driver_point {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_point [slew_iterm_point $iterm]
+    }
+  }
+  foreach bterm [$db_net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set driver_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} continue
+    lassign [slew_iterm_point $iterm] x y
+    lappend loads [list $pin $x $y]
+  }
+  if {$driver_point eq "" || ![llength $loads]} {
+    incr slew_skipped
+    continue
+  }
+  lappend slew_jobs [list $driver_point $loads]
+}
+
+foreach job $slew_jobs {
+  lassign $job driver_point loads
+  if {[llength $loads] > $slew_group} {
+    foreach group [slew_split $loads $slew_group] {
+      set n [llength $group]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / $n}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / $n}]
+      insert_buffer -buffer_cell $slew_cell -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list [expr {double($x) / $slew_dbu}] [expr {double($y) / $slew_dbu}]] \
+        -buffer_name slew_group -net_name slew_group_net
+      incr slew_buffers
+    }
+  } else {
+    lassign $driver_point x y
+    insert_buffer -buffer_cell $slew_cell -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list [expr {double($x) / $slew_dbu}] [expr {double($y) / $slew_dbu}]] \
+      -buffer_name slew_drive -net_name slew_drive_net
+    incr slew_buffers
+  }
+  incr slew_fixed
+}
+puts "slew_extracted: $slew_buffers $slew_cell buffers on $slew_fixed nets, $slew_skipped nets left to the clock tree or with no driver or load"
