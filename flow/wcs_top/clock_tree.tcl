@@ -394,6 +394,34 @@ foreach entry $outlying_leaves {
     [expr {-[top_leaf_gap $leaf slow]}] [expr {-[top_leaf_gap $leaf fast]}]]
 }
 
+# Ring root and spine
+# Left to the tree builder, the ring tree's root sat among the ring registers
+# in the middle region, on one net of about 380 um from the pin, with a
+# 174.7 ps edge at its input (top route 8). The ring clock gets a root at its
+# pin and a buffer on each side of every partition on the way down, as the
+# core spine, and the builder starts from the last of them.
+set ring_bterm [$block findBTerm ring_clk]
+set ring_port_net [$ring_bterm getNet]
+set ring_loads [$ring_port_net getITerms]
+set ring_box [[lindex [$ring_bterm getBPins] 0] getBBox]
+set ring_x [tree_um [$ring_box xCenter]]
+set ring_y [expr {[tree_um [$ring_box yMin]] - 3.0}]
+set ring_root [tree_buffer $spine_master ring_root $ring_x $ring_y]
+[$ring_root findITerm A] connect $ring_port_net
+set ring_band [top_band_of $bands [tree_dbu $ring_x] [tree_dbu $ring_y]]
+set points {}
+foreach site [lreverse [top_crossing_sites $bands $ring_band $middle [tree_dbu $ring_x]]] {
+  lassign $site band x y
+  if {$band == $ring_band} continue
+  lappend points [list [tree_um $x] [tree_um $y]]
+}
+set ring_net [[[top_line $spine_master ring_spine $ring_root $points] findITerm Y] getNet]
+foreach iterm $ring_loads {
+  $iterm disconnect
+  $iterm connect $ring_net
+}
+puts "clock_tree: ring root at its pin, [llength $points] spine buffers to the middle region, [llength $ring_loads] loads moved"
+
 # Wide M7 over the partitions
 # A clock net that crosses a partition runs about 117 um on M7 with no place
 # for a repeater, and at M7's own width those nets reached 105 to 113 ps of
@@ -429,8 +457,8 @@ puts "clock_tree: $crossing clock nets that cross a partition at twice M7's widt
 # The tree builder makes the ring clock's tree, and it is given the ring
 # clock gates' outputs by name: from the port's net alone it took the one gate
 # for a macro and left its 242 registers on the gate's bare output.
-set ring_nets [list [[[$block findBTerm ring_clk] getNet] getName]]
-foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+set ring_nets [list [$ring_net getName]]
+foreach iterm [$ring_net getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend ring_nets [[[$inst findITerm GCLK] getNet] getName]
