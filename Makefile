@@ -15,6 +15,7 @@ include model/model.mk
 -include scripts/checks.mk
 include flow/kit/kit.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # The top's views of the partition are taken from its routed database
 $(VRF_RESULTS)/final/6_final.odb $(VRF_RESULTS)/final/6_final.spef &:
@@ -68,12 +69,15 @@ ci:
 	$(MAKE) ci-early-vrf
 	$(MAKE) VRF_ABSTRACT_ODB=$(CI_VRF_ODB) VRF_ABSTRACT_SPEF= ci-early-top
 
-# Sign-off from a clean checkout: both levels to GDS, the sign-off command at
-# each level (the partition first, because the top's levels check reads its
-# report), then the project's own checks. An own check that fails while its
-# name stands in signoff/pending leaves the run open, as the command does.
+# Sign-off from a clean checkout: both levels to GDS and the sign-off command
+# at each level (the partition first, because the top's levels check reads its
+# report), then the kit-update ECO of both levels in the same order, the top's
+# on the partition's ECO views, with their own sign-off. Then the hand-off views
+# of both versions, and the project's own checks. An own check that fails while
+# its name stands in signoff/pending leaves the run open, as the command does.
 OWN_CHECKS = xcheck scan-shift-vrf scan-shift-top scan-inputs-vrf scan-inputs-top flat-timing \
-             check-targets-vrf check-targets-top clock-report-vrf clock-report-top
+             check-targets-vrf check-targets-top clock-report-vrf clock-report-top \
+             eco-check eco-top-check flat-timing-eco handoff-check handoff-check-eco
 
 # Each own check fails on its bad inputs
 .PHONY: own-selftests
@@ -83,33 +87,56 @@ own-selftests:
 	$(MAKE) checks-selftest
 	$(MAKE) flat-timing-selftest
 	$(MAKE) kit-update-selftest
+	$(MAKE) eco-check-selftest
+	$(MAKE) eco-top-check-selftest
+	$(MAKE) handoff-check-selftest
 
 .PHONY: signoff signoff-build
 signoff-build:
 	$(MAKE) VRF_VARIANT=base finish-vrf
 	$(MAKE) finish-top
 
-# The partition's sign-off runs beside the top's flow, which needs only the
-# partition's database; the top's sign-off waits for the partition's report.
-# SIGNOFF_FLAGS may add --record.
+# Each flow step runs in the foreground with at most two background jobs of
+# the shell beside it (sign-off runs, the partition's ECO, the frozen
+# hand-off), each in a work folder of its own. That keeps up to about 15
+# threads busy: a flow step takes 4 to 6, a sign-off run 6 and a hand-off
+# session 3. No two sign-off runs overlap, because with --record each one
+# writes runs/signoff.csv. SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
+OWN_LOGS ?= build/own-checks
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) $(SIGNOFF_FLAGS) > $(OWN_LOGS)/signoff-$(1).log 2>&1
+
 signoff:
-	mkdir -p build/own-checks
+	mkdir -p $(OWN_LOGS)
+	$(MAKE) kit-update
 	$(MAKE) VRF_VARIANT=base finish-vrf
 	status=0; \
-	( $(SIGNOFF) run signoff/wcs_vrf.toml -j $(JOBS) $(SIGNOFF_FLAGS) > build/own-checks/signoff-wcs_vrf.log 2>&1 ) & vrf_job=$$!; \
+	( $(call signoff_run,wcs_vrf) ) & vrf_job=$$!; \
+	( $(MAKE) eco-vrf-views > $(OWN_LOGS)/eco-vrf.log 2>&1 ) & eco_vrf_job=$$!; \
 	$(MAKE) finish-top || status=1; \
 	wait $$vrf_job || status=1; \
-	cat build/own-checks/signoff-wcs_vrf.log; \
-	$(SIGNOFF) run signoff/wcs_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	cat $(OWN_LOGS)/signoff-wcs_vrf.log; \
+	wait $$eco_vrf_job || { status=1; tail -20 $(OWN_LOGS)/eco-vrf.log; }; \
+	( $(call signoff_run,wcs_top); top_status=$$?; $(call signoff_run,wcs_vrf_eco) && exit $$top_status ) & \
+	  signoff_job=$$!; \
+	$(MAKE) eco-top-route || status=1; \
+	wait $$signoff_job || status=1; \
+	cat $(OWN_LOGS)/signoff-wcs_top.log $(OWN_LOGS)/signoff-wcs_vrf_eco.log; \
+	( $(call signoff_run,wcs_top_eco) ) & top_eco_job=$$!; \
+	( $(MAKE) handoff > $(OWN_LOGS)/handoff.log 2>&1 ) & handoff_job=$$!; \
+	$(MAKE) handoff-eco || status=1; \
+	wait $$handoff_job || status=1; \
+	cat $(OWN_LOGS)/handoff.log; \
 	$(MAKE) own-selftests || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check > build/own-checks/$$check.log 2>&1; then \
+	  if $(MAKE) $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
-	    echo "OPEN  $$check, listed in signoff/pending (build/own-checks/$$check.log)"; \
+	    echo "OPEN  $$check, listed in signoff/pending ($(OWN_LOGS)/$$check.log)"; \
 	  else \
-	    echo "FAIL  $$check (build/own-checks/$$check.log)"; status=1; \
+	    echo "FAIL  $$check ($(OWN_LOGS)/$$check.log)"; status=1; \
 	  fi; \
 	done; \
+	wait $$top_eco_job || status=1; \
+	cat $(OWN_LOGS)/signoff-wcs_top_eco.log; \
 	exit $$status

@@ -110,12 +110,13 @@ eco-check-selftest:
 	@echo "eco-check-selftest: every bad input failed as expected"
 
 # Kit-update ECO of wcs_top
-# The top is read with the partition views that its frozen database was built
-# on, and its GDS takes the matching partition layout.
+# The top is read with the views of the partition's ECO, and its GDS takes the
+# partition's ECO layout, so the partition's ECO and its views come first. A
+# trial can point both at other views and layout.
 ECO_TOP_FROZEN ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/final/6_final.odb
 ECO_TOP_FROZEN_SDC ?= $(basename $(ECO_TOP_FROZEN)).sdc
-ECO_TOP_VIEWS ?= $(CURDIR)/build/wcs_top/abstract
-ECO_TOP_VRF_GDS ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.gds
+ECO_TOP_VIEWS ?= $(ECO_VIEWS)
+ECO_TOP_VRF_GDS ?= $(ECO_RESULTS)/6_final.gds
 ECO_TOP_WORK ?= $(CURDIR)/build/eco/wcs_top
 ECO_TOP_VARIANT ?= eco
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/wcs_top/$(ECO_TOP_VARIANT)
@@ -137,9 +138,12 @@ eco-top-route: $(ECO_TOP_RESULTS)/6_final.gds
 eco-top: eco-top-route
 	$(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check
 
-# The read stage is the partition's own script
+# The read stage is the partition's own script. The partition's views and
+# layout are only required to exist: as prerequisites, a trial that points them
+# at a flow's results would pull in that flow's rules.
 $(ECO_TOP_RESULTS)/1_eco_read.odb: $(ECO_TOP_FROZEN) $(ECO_DIR)/eco_read.tcl $(ECO_DIR)/eco_common.tcl \
                                    | $(ECO_PLATFORM)/config.mk
+	ls $(ECO_TOP_VIEWS)/wcs_vrf.lef $(ECO_CORNERS:%=$(ECO_TOP_VIEWS)/wcs_vrf_%.lib) $(ECO_TOP_VRF_GDS) > /dev/null
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_TOP_FROZEN) $(ECO_TOP_RESULTS)/1_eco_frozen.odb
 	cp $(ECO_TOP_FROZEN_SDC) $(ECO_TOP_RESULTS)/1_eco_frozen.sdc
@@ -205,3 +209,16 @@ eco-top-check-selftest:
 	grep -q 'eco_check: banned cells left 0' $(ECO_TOP_BAD)/unshared/eco_check.log
 	grep -q 'FAIL: [0-9.]*% of instances changed, over 5%' $(ECO_TOP_BAD)/unshared/eco_check.log
 	@echo "eco-top-check-selftest: every bad input failed as expected"
+
+# Flat timing of the ECO results
+# The kit update changes no cell timing, only don't-use marks and wire
+# capacitance, so the kit's own libraries serve.
+FLAT_ECO_DIR ?= $(CURDIR)/build/flat-eco
+
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flat/flat.mk flat-timing FLAT_SOURCE=flow FLAT_DIR=$(FLAT_ECO_DIR) \
+	  FLAT_TOP_RESULTS=$(ECO_TOP_RESULTS) FLAT_VRF_RESULTS=$(ECO_RESULTS) \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_VRF_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  FLAT_TOP_SPEF_slow=$(ECO_TOP_RESULTS)/6_final.spef FLAT_TOP_SPEF_fast=$(ECO_TOP_RESULTS)/6_final.spef \
+	  FLAT_VRF_SPEF_slow=$(ECO_RESULTS)/6_final.spef FLAT_VRF_SPEF_fast=$(ECO_RESULTS)/6_final.spef

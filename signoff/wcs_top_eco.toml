@@ -3,15 +3,16 @@ include = ["signoff/wcs_top.limits.toml", "flow/wcs_top/power_sources.toml"]
 design = "designs/wcs_top.json"
 name = "wcs_top-eco"
 
-# frozen: the routed top that the ECO starts from, with the partition views
-# and layout it was built on
+# frozen: the routed top that the ECO starts from
+# views, vrf_gds: the partition's ECO views and layout, which the top's ECO is
+# built on (make eco-vrf-views)
 # kit: the updated platform from make kit-update
 [vars]
 frozen = "build/wcs_top/results/asap7/wcs_top"
 eco = "build/eco/wcs_top/results/asap7/wcs_top/eco"
 kit = "build/kit/asap7"
-views = "build/wcs_top/abstract"
-vrf_gds = "build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.gds"
+views = "build/eco/wcs_vrf/views/margin"
+vrf_gds = "build/eco/wcs_vrf/results/asap7/wcs_vrf/margin/6_final.gds"
 
 # The replacement keeps each function, so the ECO netlist is compared with the
 # frozen design's synthesis

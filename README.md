@@ -235,13 +235,17 @@ Verilator, Icarus Verilog, and for `make model` the Debian package `rumur`.
 | `make finish-vrf` | the partition to GDS: tree, first route, repair on it, second route, fill, final report (variant `final`) |
 | `make abstract-vrf-top` | the partition's LEF and its Liberty view at each corner, each in a session of its own |
 | `make finish-top` | the top to GDS on those views: tree, first route, repair on it, second route, fill, final report (variant `final`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level (the partition's beside the top's flow, the top's after both), then the own checks and their self-tests; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level (the partition's beside the top's flow, the top's after both), the kit-update ECO of both levels with their own `signoff run`, the hand-off views of both versions, then the own checks and their self-tests; `SIGNOFF_FLAGS=--record` records the figures |
 | `make scan-shift-vrf`, `make scan-shift-top` | scan shift through every chain of the final netlists |
 | `make scan-inputs-vrf`, `make scan-inputs-top` | every scan input reaches only SI pins of scan flops on `scan_en` (the proof behind the top's `func` exception) |
 | `make flat-timing` | flat timing of both levels' final netlists and SPEF, one corner and mode a session |
 | `make check-targets-vrf`, `make check-targets-top`, `make clock-report-vrf`, `make clock-report-top` | the targets that sign-off does not measure, and the clock trees |
 | `make kit-update`, `make kit-update-check`, `make kit-update-selftest` | the updated platform copy under `build/kit`, its check, and the check's self-test |
 | `make eco-vrf`, `make eco-check`, `make eco-check-selftest` | the partition's kit-update ECO on its routed database, to GDS and views, and the ECO's own check |
+| `make eco-top`, `make eco-top-check`, `make eco-top-check-selftest` | the top's kit-update ECO on its routed database and the partition's ECO views, to GDS, and its own check |
+| `make flat-timing-eco` | flat timing of both levels' ECO netlists and SPEF, as `make flat-timing` (in `build/flat-eco`) |
+| `make handoff`, `make handoff-eco` | the hand-off folders of the frozen design and of the ECO under `build/handoff`, one a level: database, GDS, netlist, SPEF a corner, resolved SDC a mode, the partition's LEF and Liberty, the ECO's scripts, a README and a manifest |
+| `make handoff-check`, `make handoff-check-eco`, `make handoff-check-selftest` | every hand-off file present, of its kind and as the manifest gives it, and the check's self-test on a damaged copy |
 | `make model` | the Murphi models (outside CI) |
 
 CI (`.ci/run`) installs the Debian packages it uses and runs `make ci`.
