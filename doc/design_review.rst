@@ -107,9 +107,13 @@ shows the fix. Rows R2-1 to R2-5 come from a second review of the plan.
        ``runs/wcs_vrf-cts-explore-2.rst``. With the partition's own tree
        (top route 6 on clock tree 1) each partition's registers lie within
        56.4 ps of each other and the offsets are -61.5 to +37.6 ps at SS and
-       -59.5 to +41.7 ps at FF (``runs/wcs_top-route-6.rst``); still open,
-       because the top's tree brings ``u_vrf3`` about 50 ps before the other
-       partitions.
+       -59.5 to +41.7 ps at FF (``runs/wcs_top-route-6.rst``), because the
+       top's tree brought ``u_vrf3`` about 50 ps before the other partitions.
+       Closed by the top's own clock structure: in the flat timing of the
+       clean ``make signoff`` of commit d81c058 the offsets are -37.1 to
+       +18.9 ps at SS and -25.8 to +26.1 ps at FF (``runs/clean-pass-2.rst``),
+       and on top route 7 -39.0 to +20.2 ps and -26.0 to +18.4 ps
+       (``runs/wcs_top-route-7.rst``).
    * - R2-1
      - A fill alone while execution reads bank 0 for 20 cycles: row 1 is
        written before row 0 and returns a credit, so the top sends row 6,

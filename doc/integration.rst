@@ -7,20 +7,58 @@ Flinders-WCS integration
 ``u_vrf3`` are mirrored about the x axis in the north, so that every
 partition's north face looks at the middle region. The middle region holds
 the eight store macros, the swap controller, the crossbars and the ring stop.
-Signal wires use M2 to M7 and the supply mesh takes M8 and M9, so the parent
-should plan no routes over the block.
+Signal wires use M2 to M7, M7 also carries supply straps, and M8 and M9 form
+the supply mesh, so the parent should plan no routes over the block.
 
-The figures below come from these runs. None of them is signed off.
+The block is not signed off. The latest build from a clean checkout read
+SIGNOFF OPEN for the partition and SIGNOFF FAIL for the top, because the
+top's pending list still held a row for its ``clocks`` check, which no longer
+missed (the row has since been removed). The open misses are listed at the
+end. Every figure below comes from one of these runs and names it.
 
-================== ====================================================================================
-run                command and folder
-================== ====================================================================================
-partition route 4  ``make finish-vrf`` in ``build/wcs_vrf``, variant ``final``, made again from a clean
-                   checkout at commit 3a9b1f1 with the same result
-top route 4        ``make TOP_WORK=build/wcs_top4 finish-top``, variant ``final``, with the project's
-                   checks (``make clock-report-top`` and the like) pointed at that folder
-top route 2        ``make finish-top TOP_WORK=build/wcs_top_r6`` on the views of partition route 4
-================== ====================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - command and folder
+   * - clean run
+     - make signoff from a clean checkout, second run
+     - ``make signoff SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=8`` on a fresh
+       clone of commit d81c058 (the partition came out as variant
+       ``treefinal6``)
+   * - top route 7
+     - wcs_top route 7: the top's own clock structure
+     - ``make TOP_WORK=build/wcs_top7 TOP_CORES=6 TOP_ROUTE_CORES=8
+       finish-top`` on the views of partition clock tree 5, sign-off in
+       ``build/signoff/wcs_top7``, flat timing in ``build/wcs_top7/flat``,
+       clock report in ``build/checks-top7``
+   * - top route 8
+     - the same record, section Top route 8
+     - route 7's placement in ``build/wcs_top8``, sign-off in
+       ``build/signoff/wcs_top8``
+   * - partition clock tree 5
+     - wcs_vrf clock tree 1: a tree of our own, last section
+     - ``make VRF_VARIANT=tree5 VRF_FINAL_VARIANT=treefinal5``, sign-off in
+       ``build/signoff/wcs_vrf_tree5``
+   * - top route 4
+     - wcs_top route 4: repair on the routed top, strap pieces, packed
+       context table
+     - ``make TOP_WORK=build/wcs_top4 finish-top`` on the views of partition
+       route 4
+   * - scan joins
+     - wcs_top scan shift hold at the chain joins
+     - ``make scan-shift-top`` and ``make scan-inputs-top`` on top route 4,
+       writing into ``build/scanlock``
+
+The clean run is what a clean build of the flow gives. Top route 7 is the
+latest top layout, built on the views of clock tree 5 (variant
+``treefinal5``) with the endpoint hold pad that came after d81c058. The
+commits after d81c058 (the endpoint hold pad, the hub drivers and wide M7 of
+the top's tree, the trims on the extracted route) have not been built
+together from a clean checkout. Top routes 7 and 8 were signed off on the
+timing and layout groups only. DRC, LVS, equivalence, the bench and the scan
+checks were not run on them, and their latest figures are the clean run's.
 
 Pins
 ----
@@ -28,170 +66,309 @@ Pins
 Each west and east port of the top sits in front of the partition pin on its
 net, at the same y and on the same layer, with its port buffer in the 8 um
 strip between the edge and the partition. The pins of these two edges
-therefore come in four groups, one for each partition. The north pins are
-spread along the north edge on M7, with ``clk`` at x = 212.1 um and
-``ring_clk`` at x = 177.9 um (top route 4).
+therefore come in four groups, one for each partition. ``make
+check-targets-top`` read the counts and layers below on top route 4, and it
+ran again in the clean run. The north pins are spread along the north edge on
+M7 by the pin placer. Their positions, ``clk`` and ``ring_clk`` among them,
+are not given in any run record and must be read from the released
+database.
 
-====== ======================================================================= ===== =====
-edge   ports                                                                   pins  layer
-====== ======================================================================= ===== =====
-west   ``issue_*``, ``wb_*``                                                   1,164 M4
-east   ``op_*``                                                                3,088 M4
-north  ``swap_cmd_*``, ``swap_st_*``, ``ring_*``, clocks, resets, ``scan_*``   134   M7
-====== ======================================================================= ===== =====
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``issue_*``, ``wb_*``
+     - 1,164
+     - M4
+   * - east
+     - ``op_*``
+     - 3,088
+     - M4
+   * - north
+     - ``swap_cmd_*``, ``swap_st_*``, ``ring_*``, ``clk``, ``ring_clk``,
+       ``rst_n``, ``ring_rst_n``, ``scan_*``
+     - 134
+     - M7
 
 The partition has 291 pins on its west face and 772 on its east face, all on
-M4, and 558 on its north face on M5. With side pins on M6 as well, the
-mirrored copies could not put both layers on their tracks, because the M4 and
-M6 track offsets differ by a quarter pitch.
+M4, and 558 on its north face on M5. The side pins stay off M6 because the
+M4 and M6 track offsets differ by a quarter pitch, and the mirrored copies
+could not put both layers on their tracks. The ports and their meaning are
+in Flinders-WCS interface, sections Top ``wcs_top``: ports and Partition
+``wcs_vrf``.
 
 The partition abstract
 ----------------------
 
 The top is built on an abstract of the routed partition, which ``make
 abstract-vrf-top`` writes from the partition's final database and its
-extracted SPEF. It has a LEF of 274.05 by 109.62 um with 1,623 ports and one
-Liberty view for each corner. Each view is written by ``write_timing_model``
-in a session of its own, because with several corners loaded every view got
-the slow corner's clock-to-output. The partition's functional SDC is read
-without its port drivers, since the model would otherwise count the clock
-port's driving cell into every arc (about 25 ps). The views keep the clock
-tree paths, and the top takes them as the partition's insertion delay.
+extracted SPEF into ``$(TOP_WORK)/abstract``. It contains a LEF of 274.05 by
+109.62 um (``make check-targets-vrf`` on partition route 4, and the clean
+run's die area of 30,041.4 um2 agrees) and one Liberty view for each corner,
+each written in a session of its own, because with several corners loaded
+every view got the slow corner's clock-to-output.
 
-======== ======================================
-corner   clock tree paths, min and max (ps)
-======== ======================================
-slow     312.5 and 583.0
-typical  232.7 and 479.2
-fast     187.3 and 418.4
-======== ======================================
+* The partition's functional SDC is read without its port drivers, loads and
+  budgets. A driver on ``clk`` would add its delay to every arc.
+* Every setup and hold arc is measured again with the derates in force and
+  written as a table over eight input transitions from 5 to 1,600 ps.
+* Every input gets a ``max_transition``, the largest edge at which the cells
+  it drives inside the partition stay within their own limits (147.7 ps at
+  ``u_vrf0/issue_reg2[1]`` on the views of clock tree 5, top route 7).
+* The clock tree paths are kept, and the top takes their midpoint as the
+  partition's insertion delay: 338.2 ps at SS and 211.7 ps at FF on the
+  views of clock tree 5 (top route 7). The tree stage stops on a view
+  without them (``make view-insertion-selftest-top``).
+* The supply pins are the partition's M6 straps, 20 VDD and 20 VSS, each
+  written as 26 pieces of one M7 pitch (10.8 um) and cut under the top's M7
+  straps of the other net (top route 4). The static IR analysis puts a pin
+  shape's current at the middle of the shape, and with whole straps 21 of
+  the 24.7 mV of the top's worst VDD drop fell on a few microns of
+  partition strap.
 
-The LEF comes from ``write_abstract_lef -bloat_occupied_layers``. Its supply
-pins are the 20 VDD and 20 VSS straps on M6, each written as 26 pieces of one
-M7 pitch (10.8 um) and cut under the top's M7 straps of the other net. The
-static IR analysis puts a pin shape's current at the middle of the shape, and
-with whole straps 21 of the 24.7 mV of the top's worst VDD drop fell on a few
-microns of partition strap (top route 2).
+.. list-table::
+   :header-rows: 1
 
-Synthesis of the top reads the slow view and keeps the partitions as black
-boxes. Placement and repair use the slow and fast views, and sign-off uses
-all three. The partition's own GDS is merged into the top's at the end.
+   * - top stage
+     - partition views used
+   * - synthesis
+     - slow Liberty, the partition kept as a black box
+   * - placement, clock tree, repair
+     - slow and fast Liberty, LEF
+   * - sign-off
+     - slow, typical and fast Liberty, LEF, the partition's GDS
+   * - GDS
+     - the partition's own GDS merged into the top's
 
 Clocks and insertion delay
 --------------------------
 
-``core_clk`` (port ``clk``, 909 ps) and ``ring_clk`` (10 ns) are
-asynchronous. The top's tree drives the four partition clock pins through a
-branch of its own and balances each pin at the midpoint of the view's two
-clock tree paths, which stands for the partition's mean register. The top's
-own registers are delayed at the port to meet them. On top route 4 the
-partition pins sit 415.4 to 444.3 ps after ``clk`` at SS.
+``core_clk`` (port ``clk``, 909 ps in ``func`` and 10 ns in ``shift``) and
+``ring_clk`` (10 ns) are asynchronous. The top's core tree is built by the
+project's own script ahead of the tree builder. A root BUFx16f at the ``clk``
+pin drives a spine of BUFx16f on M7 over ``u_vrf3`` and ``u_vrf2`` to a hub
+in the middle region. From top route 8 on, the hub has one driver for each
+partition branch and one for a delay chain. Each branch is three BUFx12f and
+BUFx6f trims to a partition's clock pin, and the chain of BUFx6f (16 at the
+tree stage of top route 7) delays the top's own registers, gates and store
+SRAMs by about the partitions' insertion. The ring tree is made by the tree
+builder from the ``ring_clk`` pin. The structure is described in Flinders-WCS
+plan, section Clocking.
 
-======== ================ ========================== ==========================
-clock    sinks            SS min, mean, max (ps)     FF min, mean, max (ps)
-======== ================ ========================== ==========================
-core_clk 1,913 registers  850.0, 898.9, 987.3        531.7, 573.1, 643.4
-core_clk 8 store SRAMs    898.8, 934.4, 975.3        572.6, 597.5, 630.2
-ring_clk 313 registers    327.5, 331.8, 337.3        218.9, 223.7, 229.4
-======== ================ ========================== ==========================
+Every port budget counts from the mean clock arrival at the block's
+registers. The parent must therefore balance the ``clk`` pin as a sink whose
+registers lie about 760 ps behind it at SS (top route 7), not at the pin
+itself.
 
-These come from ``make clock-report-top`` on top route 4 and are measured
-from the clock pin with the SDC's 5% late derate. Every port budget counts
-from the mean clock arrival at the registers, so the parent must
-balance the block's ``clk`` pin as a sink whose registers lie 898.9 ps behind
-it at SS and 573.1 ps at FF, and ``ring_clk`` likewise with 331.8 and
-223.7 ps. Note that the registers behind the west and east ports are the
-partitions' I and O registers, and in flat timing these lie -82.2 to
-+90.7 ps from that mean at SS (design-review finding DR-10, open).
+.. list-table::
+   :header-rows: 1
 
-The clock trees of both levels are being rebuilt. The partition is getting a
-clock structure of its own and the top's tree will be balanced to it again,
-so every figure in this section will change with the next release.
+   * - figure (ps)
+     - clean run
+     - top route 7
+   * - mean insertion of the top's registers and of each partition, from
+       ``clk``, SS, flat timing
+     - not recorded
+     - 756.0 to 769.4
+   * - partitions' I and O registers from the mean of all core registers,
+       SS (limit 45.45)
+     - -37.1 to +18.9
+     - -39.0 to +20.2
+   * - the same at FF
+     - -25.8 to +26.1
+     - -26.0 to +18.4
+   * - top port registers from their mean, SS, sign-off (limit 45.45)
+     - 30.7
+     - 41.5
+   * - worst register clock pin slew, TT, sign-off (limit 60)
+     - 41.0
+     - 45.8
+   * - partition mean insertion behind its own ``clk`` pin, SS, sign-off
+     - 354.4
+     - 354.7 (clock tree 5, ``treefinal5``)
+
+The first three rows come from ``make flat-timing`` and the others from the
+sign-off reports of each run. The insertion delay at FF and the whole
+``ring_clk`` insertion are not recorded in any run, so the parent has no
+figure for them yet. Top route 8 put the four partitions within 3.3 ps of
+each other's mean in flat timing.
 
 Port budgets
 ------------
 
-The budgets come from the top's SDC. Every minimum delay is 0. Each input is
-driven by a ``BUFx2`` and each output loads 4 fF, which stands for the
-parent's own port buffer and about 20 um of wire.
+The budgets come from the top's SDC and are counted from the mean clock
+arrival at the registers. Every minimum delay is 0. Each input is driven by a
+``BUFx2_ASAP7_75t_L`` and each output loads 4 fF, which stands for the
+parent's own port buffer and about 20 um of wire. The clock uncertainty is
+27 ps for setup and 8 ps for hold, with a 5% on-chip derate on cells and
+wires.
 
-=============================== ========= ============ ============
-ports                           clock     func (ps)    shift (ps)
-=============================== ========= ============ ============
-``issue_*``, ``wb_*`` in        core_clk  365          365
-``op_*`` out                    core_clk  410          410
-``swap_cmd_*`` in               core_clk  455          455
-``swap_st_*`` out               core_clk  410          410
-``ring_in*``, ``ring_out*``     ring_clk  4,000        4,000
-``scan_in``, ``scan_out``       both      100          4,000
-=============================== ========= ============ ============
+.. list-table::
+   :header-rows: 1
 
-In ``func`` the scan inputs have no setup check, because with ``scan_en`` at 0
-they reach only SI pins of scan flops (``make scan-inputs-top`` proves this
-on the final netlist). Their hold check stays. The resets are bounded to one
-period of their clock (909 ps for ``rst_n`` in ``func``, 10 ns otherwise) and
-have no hold check.
+   * - ports
+     - clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - ``issue_*``, ``wb_*`` in
+     - core_clk
+     - 365
+     - 365
+   * - ``op_*`` out
+     - core_clk
+     - 410
+     - 410
+   * - ``swap_cmd_*`` in
+     - core_clk
+     - 455
+     - 455
+   * - ``swap_st_*`` out
+     - core_clk
+     - 410
+     - 410
+   * - ``ring_in*`` in, ``ring_out*`` out
+     - ring_clk
+     - 4,000
+     - 4,000
+   * - ``scan_in``, ``scan_out`` bits 0 to 35
+     - core_clk
+     - 100
+     - 4,000
+   * - ``scan_in[36]``, ``scan_out[36]``
+     - ring_clk
+     - 100
+     - 4,000
+
+In ``func`` the scan inputs have no setup check, because with ``scan_en`` at
+0 they reach only SI pins of scan flops (``make scan-inputs-top`` proves this
+on the final netlist, and it ran in the clean run). Their hold check stays.
+The resets are bounded to one period of their clock with the clock latency
+ignored (909 ps for ``rst_n`` in ``func``, 10 ns otherwise) and have no hold
+check. Paths between the two clocks are bounded the same way.
+
+Inside the top each partition has budgets of its own, 35 ps larger on the
+sides for the top's port buffer and channel (400 ps into the west face,
+445 ps out of the east face) and 450 ps in and 500 ps out on the north face.
 
 Supplies
 --------
 
-The block has no supply pins in its database. Its M9 straps meet a bump
+The top's grid is defined without supply pins. Its M9 straps meet a bump
 array, and sign-off feeds the grid at the bump positions that ``make
-power-sources-top`` writes from the floorplan. The chip's bumps must stand
-where these do, or the IR figures below do not hold.
+power-sources-top`` writes from the floorplan: 83 VDD and 82 VSS bumps of
+16 um, 50 um apart on each rail and alternating every 25 um along a row. A
+bump feeds every M9 strap of its net that it covers. The chip's bumps must
+stand where these do, or the IR figures below do not hold.
 
-====== ============ =========== =============================================
-layer  width (um)   pitch (um)  use
-====== ============ =========== =============================================
-M1, M2 0.018        0.54        rails
-M5     0.12         5.4         straps, landing on the store macros' M4 rails
-M6     0.288        5.4         straps
-M7     0.544        10.8        straps, landing on the partitions' M6 pins
-M8     1.6          8.0         mesh
-M9     1.6          8.0         mesh under the bumps
-====== ============ =========== =============================================
+.. list-table::
+   :header-rows: 1
 
-There are 83 VDD and 82 VSS bumps of 16 um, 50 um apart on each rail and
-alternating every 25 um along a row. A bump feeds every M9 strap of its net
-that it covers. The static IR-drop limit of 3% a rail is shared between the
-levels because their drops add.
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - 0.12
+     - 5.4
+     - straps, landing on the store macros' M4 rails
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps, landing on the partitions' M6 pins
+   * - M8
+     - 1.6
+     - 8.0
+     - mesh
+   * - M9
+     - 1.6
+     - 8.0
+     - mesh under the bumps
 
-========= ====== ======= ======= ====================
-level     limit  VDD     VSS     run
-========= ====== ======= ======= ====================
-wcs_vrf   1.0%   0.78%   0.74%   partition route 4
-wcs_top   2.0%   0.52%   1.22%   top route 4
-========= ====== ======= ======= ====================
+The static IR-drop limit of 3% a rail is shared between the levels because
+their drops add. The records give the worst rail only, so the split between
+VDD and VSS is not recorded for these runs.
 
-Together this is 1.30% on VDD and 1.96% on VSS. The top's figure rests on the
-strap pieces of the abstract. Power on the workload at TT is 327.6 mW, of
-which 303.3 mW is in the macros and partitions (top route 4).
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - clean run
+     - latest layout
+   * - ``wcs_vrf``
+     - 1.0%
+     - 0.88%
+     - 0.88% (clock tree 5, ``treefinal5``)
+   * - ``wcs_top``
+     - 2.0%
+     - 1.13%
+     - 0.76% (top route 7)
+
+The worst rails of the clean run add up to 2.01%. The top's figure rests on
+the strap pieces of the abstract. Sign-off's power figure for the whole block
+is 329.9 mW in the clean run.
 
 Scan
 ----
 
 Every register is on a chain except the four flops of the two reset
-synchronizers. A scan flop shifts through its QN output, so a chain with an
-odd number of flops comes out inverted. Chains are stitched by location after
-placement, and the lengths below hold for top route 4 only (``make
-scan-shift-top``, 37 of 37 chains pass).
+synchronizers. A scan flop (``SDFHx1``) shifts through its QN output, so a
+chain with an odd number of flops comes out inverted. Each partition brings 8
+chains, which the top takes straight from its scan inputs to the partition's
+``scan_in`` pins and back from ``scan_out`` to its scan outputs. The top's
+own chains stay among its own flops.
 
-=========== ======================================= ========= ====== ========
-scan bits   chains                                  clock     flops  output
-=========== ======================================= ========= ====== ========
-0 to 31     partitions, bits 8p to 8p+7 for SIMD p  core_clk  923    inverted
-32          top core                                core_clk  477    inverted
-33 to 35    top core                                core_clk  478    true
-36          ring                                    ring_clk  311    inverted
-=========== ======================================= ========= ====== ========
+.. list-table::
+   :header-rows: 1
+
+   * - scan bits
+     - chains
+     - clock
+     - flops
+   * - 0 to 31
+     - partitions, bits 8p to 8p+7 for SIMD p
+     - core_clk
+     - 923 each, inverted
+   * - 32 to 35
+     - top core
+     - core_clk
+     - 1,911 in all (chain 34: 478, true)
+   * - 36
+     - ring
+     - ring_clk
+     - 311
+
+The lengths are those of top route 4 (scan joins), since the top's chains are
+stitched by location after placement and can change with it. The clean run
+passed ``make scan-shift-top`` and ``make scan-inputs-top``, but its record
+gives no chain lengths.
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 10 ns, asynchronous to
 each other. The clock gates have SE tied to ``scan_en``, so they are
 transparent while shifting. The shift SDC gives the tester 4 ns on each side
-of every chain, and the longest chain takes 923 cycles. After shift,
-``scan_en`` must return to 0 and both resets must be given before functional
-use, because the context table and the ring stop hold whatever was shifted
-in.
+of every chain, and the longest chain has 923 flops. After shift, ``scan_en``
+must return to 0 and both resets must be given before functional use,
+because the context table and the ring stop hold whatever was shifted in.
+
+No chain runs between a top flop and a partition flop, so the top has no
+lockup latches. On top route 4 the joins at the partition pins held by
+42.3 ps or more at FF in flat timing. The shift hold at the heads of top
+chains 33 and 34 missed by up to 32.5 ps at SS in flat timing, against the
+reference of the flat port budgets, while the top's own sign-off read
++1.1 ps on the same paths. These margins have not been measured on the
+current clock trees.
 
 Resets
 ------
@@ -199,15 +376,21 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer and two plain
 flops in its own domain, and the core reset passes one more register at the
-top and one in each partition. The minimum lengths come from the interface
-specification (Flinders-WCS interface, section Resets).
+top and one in each partition. The minimum lengths come from Flinders-WCS
+interface, section Resets.
 
-============== ======================================= ======================================================
-reset          minimum low time, both clocks running   first accepted cycle begins at
-============== ======================================= ======================================================
-``rst_n``      16 ``clk`` and 8 ``ring_clk`` cycles    the sixth rising ``clk`` edge at or after the rise
-``ring_rst_n`` 8 ``ring_clk`` and 16 ``clk`` cycles    the fourth rising ``ring_clk`` edge at or after the rise
-============== ======================================= ======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time, both clocks running
+     - first accepted cycle begins at
+   * - ``rst_n``
+     - 16 ``clk`` and 8 ``ring_clk`` cycles
+     - the sixth rising ``clk`` edge at or after the rise
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` and 16 ``clk`` cycles
+     - the fourth rising ``ring_clk`` edge at or after the rise
 
 The ring stop keeps running while the core is in reset, and the core keeps
 running through a ring reset.
@@ -229,38 +412,82 @@ and registers.
 Open items
 ----------
 
-Figures are from partition route 4 and top route 4 unless a row names another
-run. Clock tree pins come from ``make clock-report-vrf`` and ``make
-clock-report-top``, and flat timing from ``make flat-timing``.
+.. list-table::
+   :header-rows: 1
 
-================================== ======================================================================================
-item                               figure
-================================== ======================================================================================
-partition clock tree spread        92 ps estimated, about 270 ps routed at SS (wcs_vrf clock tree, exploration 2)
-partition setup                    -16.8 ps at SS on 25 endpoints, ``sw_in_data`` into the swap-in entries
-partition slew                     9 pins over 320 ps at SS (worst 352.7 ps), 197 clock tree pins over 100 ps
-partition clocks                   port registers up to 95.8 ps from the mean at SS (630 of 3,410 beyond 45.45 ps),
-                                   6 clock pins over 60 ps at TT (worst 244.3 ps)
-top setup                          -24.4 ps at SS on 25 endpoints, drain data into the store SRAMs, after one repair round
-top hold                           -12.4 ps at FF on 8 endpoints, north swap command inputs into registers clocked late
-top clocks                         15 of 41 port registers beyond 45.45 ps (worst 48.7 ps at SS), 1 clock pin at 78.9 ps at TT
-top slew                           62 pins over 320 ps at SS (worst 384.7 ps), 37 clock tree pins over 100 ps
-flat timing                        ``func`` setup -279.8 ps (fill data into ``u_vrf3``), hold -37.7 ps at SS and -32.7 ps
-                                   at FF, ``shift`` hold -53.1 ps at SS and -50.2 ps at FF
-IR with whole partition straps     3.53% VDD and 2.33% VSS (top route 2)
-repair on the routed database      one round at each level, routed again in a fresh session (wcs_vrf route 3 shows why)
-partition global route             clean only with the M6 pin-access reserve cut to 10% (wcs_vrf route 1)
-top size                           27,156 cells against 18,000 estimated (Flinders-WCS plan, section Size)
-overlapped fill, one-bank traffic  169 to 172 cycles with no bound (bench ``swap_load``, commit 701463e)
-surviving mutants                  partition 97, 12 and 107 and top 105, each shown unreachable from the ports
-SRAM timing                        typical-only Liberty derated by 10%, so every SRAM path is an estimate
-top work folder                    routes 2 and 3 partly rebuilt by a stray ``make``, route 4 kept in its own folder
-clean checkout                     ``make signoff`` run once (commit 3a9b1f1, status 2 on a self-test since fixed),
-                                   and top route 4 was never built from a clean checkout
-================================== ======================================================================================
-
-The ``[[crossing]]`` entry for the scan inputs in ``func`` and the removal of
-the ``rtl`` pending row came after the whole sign-off run of top route 4. The
-checks concerned were run again on the same layout and pass, and ``levels``
-stays open while the partition reads OPEN. No whole run with the committed
-configuration has been made.
+   * - item
+     - figure and run
+   * - top setup
+     - -28.9 ps at SS on 18 endpoints, drain data from ``u_vrf3`` into the
+       store (clean run), and -29.9 ps on 22 endpoints from ``u_vrf0``
+       (top route 7), the longest swap-bus runs
+   * - top hold
+     - -17.0 ps at FF on 244 west inputs (clean run, before the endpoint hold
+       pad), and +3.4 ps worst over SS, TT and FF with the pad (top route 7)
+   * - top slew
+     - 43 pins over 320 ps at SS, worst 386.5 ps (clean run). On top route 7,
+       64 partition inputs behind a BUFx2 hold pad at up to 224.2 ps against
+       the view's 147.7 ps, and scan enable pins at up to 380.5 ps at FF,
+       423 ps on top route 8, for a reason not yet understood
+   * - top clock-path slew
+     - 4 core tree pins over 100 ps at SS, worst 116.5 ps (clean run) and
+       113.2 ps (top route 7). With wide M7 and hub drivers they read 82.2 ps
+       worst, but the ring tree's root net reached 174.7 ps (top route 8)
+   * - top insertion delay
+     - about 760 ps at SS against a target of about 450 ps (top route 7)
+   * - top tree across corners
+     - the chain's buffers and the partitions' insertion scale differently,
+       so the partitions sit about 10 ps early at SS and 28 ps late at FF
+       against the top's registers (top route 7)
+   * - registers beyond the partitions
+     - the swap command and phase registers read 89 to 228 ps late on the
+       extracted first route (top routes 7 and 8, clean run). The flow now
+       sets their trims again there without moving their feed, which has
+       not been built yet
+   * - partition setup
+     - -22.0 ps at SS on 7 endpoints, ``sw_in_data`` into the swap-in
+       entries (clean run)
+   * - partition hold
+     - -12.0 ps at SS on 3 and -4.6 ps at FF on 17 endpoints, west inputs
+       into the I registers (clean run)
+   * - partition slew
+     - 5 pins over 320 ps at SS, worst 367.7 ps (clean run)
+   * - partition clocks
+     - one register clock pin at 61.4 ps at TT against 60 ps, and a mean
+       insertion of 354.4 ps against about 250 ps (clean run)
+   * - repair on the routed database
+     - its estimate was about 29 ps optimistic on the swap-in paths and let
+       25 slews through, so it repairs with a 10 ps setup and a 15% slew
+       margin (partition clock tree 5)
+   * - kit update
+     - the partition's ECO ran on partition route 4 and the top's on top
+       route 6, neither on the closing databases, and ``make signoff`` does
+       not run them. The top has not been built on the partition ECO's
+       views, and the equivalence of the top's ECO is not proved (wcs_vrf
+       ECO 1, wcs_top ECO 1)
+   * - tree balance on the global route
+     - moves buffers only, because a cell changed on an incrementally routed
+       design stops the resizer with EST-0104 (wcs_vrf clock tree 1)
+   * - scan joins
+     - measured on top route 4 only, and the clean run's record gives no
+       flat timing in ``shift``
+   * - SRAM timing
+     - typical-only Liberty derated by 10%, so every SRAM path is an estimate
+   * - top IR
+     - rests on the partition's strap pieces in the abstract
+   * - DRC
+     - the top's DRC covers 456 of 2,280 windows, as the command chooses
+       (clean run)
+   * - partition global route
+     - clean only with the M6 pin-access reserve cut to 10% (wcs_vrf route
+       1)
+   * - top size
+     - 27,156 logic cells of the top's own against about 18,000 estimated
+       (``make check-targets-top`` on top route 4, and Flinders-WCS plan,
+       section Size)
+   * - overlapped fill, one-bank traffic
+     - 169 to 172 cycles with no bound (bench ``swap_load``, commit 701463e)
+   * - surviving mutants
+     - partition mutants 97, 12 and 107 and top mutant 105 survive, each
+       shown unreachable from the ports. The clean run's top caught 30 of 30
+       and 19 of 20
