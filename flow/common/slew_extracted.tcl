@@ -79,12 +79,16 @@ foreach line [split $slew_report "\n"] {
   incr slew_pins
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
-    # A port of the design: its net is found through the port.
     set port [get_ports -quiet $name]
     if {[llength $port] != 1} {
       error "slew_extracted: no pin or port $name"
     }
-    set net [get_nets -quiet -of_objects $port]
+    # get_nets takes no port, so the net is found through a pin on it.
+    set net {}
+    foreach iterm [[[sta::sta_to_db_port $port] getNet] getITerms] {
+      set net [get_nets -quiet -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      break
+    }
   } else {
     set net [get_nets -quiet -of_objects $pin]
   }
