@@ -90,9 +90,12 @@ VRF_FINAL_DIRS = $(foreach kind,results logs reports objects,$(VRF_WORK)/$(kind)
 # where setup allows (the top only; the partition has no block pins).
 HOLD_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 HOLD_PAD_BLOCK_CELL = BUFx4f_ASAP7_75t_L
-# Nets over 85% of the libraries' 320 ps slew limit on the extracted first
-# route are buffered before the repair (slew_extracted.tcl), the same 15% that
-# the repair itself keeps.
+# At the top, nets over 85% of the libraries' 320 ps slew limit on the
+# extracted first route are buffered before the repair (slew_extracted.tcl),
+# the same 15% that the repair itself keeps. In the partition that limit took
+# 114 nets and left 35 pins over at sign-off against 7 (treefinal10 against
+# treefinal9), so the partition buffers the nets over the limit and those of
+# hold cells whose loads lie over 40 um away.
 SLEW_EXTRACTED_LIMIT = 272
 # A register clock pin at 72 ps at SS reads about 57 ps at TT (0.78 on
 # treefinal7's worst pin), under sign-off's 60 ps.
@@ -106,7 +109,8 @@ VRF_FINAL_ORFS = $(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_F
                  SLEW_MARGIN=15 SETUP_SLACK_MARGIN=10 ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  ROUTE_REPAIR_HOLD_PERCENT=25 ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_vrf.func.sdc ROUTE_REPAIR_CLOCK_LEAF_SLEW=$(VRF_CLOCK_LEAF_SLEW) \
-                 ROUTE_REPAIR_HOLD_PAD_MARGIN=$(VRF_HOLD_PAD_MARGIN) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT)
+                 ROUTE_REPAIR_HOLD_PAD_MARGIN=$(VRF_HOLD_PAD_MARGIN) SLEW_EXTRACTED_HOLD_SPAN=40 \
+                 SLEW_EXTRACTED_DRIVE_CELL=BUFx4f_ASAP7_75t_L
 
 $(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl
 	mkdir -p $(VRF_FINAL_DIRS)

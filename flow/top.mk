@@ -101,6 +101,10 @@ route-top: grt-top
 # route. Setup repair keeps the existing buffers: removing one merged two nets
 # of which the incremental global route held only one (GRT-0013). The GDS
 # merge's technology file is written in the variant itself.
+# Input paths are padded to 15 ps of hold, 5 ps over the repair's margin:
+# swap_cmd_simd into the command registers, left at the margin by the round,
+# read -2.7 ps at FF after the second route (route 8's placement, final5).
+TOP_HOLD_PAD_MARGIN = 15
 TOP_FINAL_VARIANT ?= final
 TOP_FINAL = $(TOP_WORK)/results/asap7/wcs_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/wcs_top/$(TOP_FINAL_VARIANT))
@@ -111,6 +115,7 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_top.func.sdc \
                  ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT) \
+                 ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) \
                  SKIP_BUFFER_REMOVAL=1
 
 $(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl

@@ -108,6 +108,18 @@ if {![info exists ::env(ROUTE_REPAIR_HOLD_PERCENT)]} {
   set ::env(ROUTE_REPAIR_HOLD_PERCENT) 10
 }
 repair_timing_helper -hold -max_buffer_percent $::env(ROUTE_REPAIR_HOLD_PERCENT)
+
+# Hold cells that the hold repair put on a long wire
+# The hold repair places its cells at the driver: on treefinal9 and
+# treefinal11 it put an HB2xp67 at the port end of the 50 um wire from
+# wb_data[79] to its port buffer, which read 373 and 383 ps at SS after the
+# second route. The endpoint pad that follows takes back any hold that the
+# buffers cost.
+if {[info exists ::env(SLEW_EXTRACTED_HOLD_SPAN)] && $::env(SLEW_EXTRACTED_HOLD_SPAN) ne ""} {
+  set ::slew_hold_cells_only 1
+  source [file join [file dirname [info script]] slew_extracted.tcl]
+  set ::slew_hold_cells_only 0
+}
 if {[info exists ::env(ROUTE_REPAIR_HOLD_PAD_CELLS)] && $::env(ROUTE_REPAIR_HOLD_PAD_CELLS) ne ""} {
   source [file join [file dirname [info script]] hold_pad.tcl]
 }

@@ -14,17 +14,28 @@
 # buffers: loads beyond SLEW_EXTRACTED_GROUP are split into
 # groups by halving the longer side of their box until each group is small
 # enough, and each group gets a buffer at its centroid; a net with fewer loads
-# gets one buffer next to its driver, which drives the whole wire in the
-# driver's place. Clock nets are left to the clock tree. The nets are listed on
+# gets one strong buffer next to its driver, which drives the whole wire in
+# the driver's place. Clock nets are left to the clock tree. The nets are listed on
 # the extracted values before the first change; the repair that follows sees
 # the new nets by its own estimate.
 set slew_cell [expr {[info exists ::env(SLEW_EXTRACTED_CELL)] ? $::env(SLEW_EXTRACTED_CELL) : "BUFx4f_ASAP7_75t_L"}]
 set slew_group [expr {[info exists ::env(SLEW_EXTRACTED_GROUP)] ? $::env(SLEW_EXTRACTED_GROUP) : 16}]
-if {![llength [get_lib_cells -quiet $slew_cell]]} {
-  error "slew_extracted: no cell $slew_cell in the libraries"
-}
 set slew_block [ord::get_db_block]
 set slew_dbu [$slew_block getDbUnitsPerMicron]
+# A group also stays within this half-perimeter (um): groups of 16 loads that
+# spread over the four bank channels left 24 pins at up to 493 ps
+# (treefinal10).
+set slew_span [expr {[info exists ::env(SLEW_EXTRACTED_SPAN)] ? $::env(SLEW_EXTRACTED_SPAN) : 50}]
+set slew_span [expr {$slew_span * $slew_dbu}]
+# A lone driver's wire takes a strong buffer: a BUFx4f next to a BUFx3 at
+# the start of a run over a partition still gave 366 ps at its far end (top
+# route 8's placement, variant final5).
+set slew_drive_cell [expr {[info exists ::env(SLEW_EXTRACTED_DRIVE_CELL)] ? $::env(SLEW_EXTRACTED_DRIVE_CELL) : "BUFx12f_ASAP7_75t_L"}]
+foreach cell [list $slew_cell $slew_drive_cell] {
+  if {![llength [get_lib_cells -quiet $cell]]} {
+    error "slew_extracted: no cell $cell in the libraries"
+  }
+}
 
 # Net ends in the database
 proc slew_iterm_point {iterm} {
@@ -38,64 +49,97 @@ proc slew_iterm_point {iterm} {
 }
 
 # Groups of loads, halved on the longer side of their box
-proc slew_split {loads group} {
-  if {[llength $loads] <= $group} {
-    return [list $loads]
-  }
+proc slew_split {loads group span} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $group && $width + $height <= $span)} {
+    return [list $loads]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [slew_split [lrange $sorted 0 [expr {$half - 1}]] $group] \
-                 [slew_split [lrange $sorted $half end] $group]]
+  return [concat [slew_split [lrange $sorted 0 [expr {$half - 1}]] $group $span] \
+                 [slew_split [lrange $sorted $half end] $group $span]]
 }
 
-# Pins over the limit, as extracted
-# The report is read line by line; a line that names a pin and does not parse
-# stops the step.
-# With SLEW_EXTRACTED_LIMIT (ps) the design's limit is lowered for this
-# report alone and then lifted far above the libraries' own, which stand
-# again. Hold cells that drive a 50 um wire passed on the first route and
-# read 335 to 373 ps after the second (partition variant treefinal9).
-if {[info exists ::env(SLEW_EXTRACTED_LIMIT)] && $::env(SLEW_EXTRACTED_LIMIT) ne ""} {
-  set_max_transition $::env(SLEW_EXTRACTED_LIMIT) [current_design]
-}
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 4
-set slew_report [sta::redirect_string_end]
-if {[info exists ::env(SLEW_EXTRACTED_LIMIT)] && $::env(SLEW_EXTRACTED_LIMIT) ne ""} {
-  set_max_transition 100000 [current_design]
-}
 set slew_nets [dict create]
 set slew_pins 0
-foreach line [split $slew_report "\n"] {
-  if {![string match "*VIOLATED*" $line]} continue
-  if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
-    error "slew_extracted: unparsed line: $line"
+if {![info exists ::slew_hold_cells_only] || !$::slew_hold_cells_only} {
+  # Pins over the limit, as extracted
+  # The report is read line by line; a line that names a pin and does not parse
+  # stops the step.
+  # With SLEW_EXTRACTED_LIMIT (ps) the design's limit is lowered for this
+  # report alone and then lifted far above the libraries' own, which stand
+  # again.
+  if {[info exists ::env(SLEW_EXTRACTED_LIMIT)] && $::env(SLEW_EXTRACTED_LIMIT) ne ""} {
+    set_max_transition $::env(SLEW_EXTRACTED_LIMIT) [current_design]
   }
-  incr slew_pins
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    set port [get_ports -quiet $name]
-    if {[llength $port] != 1} {
-      error "slew_extracted: no pin or port $name"
-    }
-    # get_nets takes no port, so the net is found through a pin on it.
-    set net {}
-    foreach iterm [[[sta::sta_to_db_port $port] getNet] getITerms] {
-      set net [get_nets -quiet -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-      break
-    }
-  } else {
-    set net [get_nets -quiet -of_objects $pin]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set slew_report [sta::redirect_string_end]
+  if {[info exists ::env(SLEW_EXTRACTED_LIMIT)] && $::env(SLEW_EXTRACTED_LIMIT) ne ""} {
+    set_max_transition 100000 [current_design]
   }
-  if {[llength $net] != 1} continue
-  dict set slew_nets [get_full_name $net] $net
+  foreach line [split $slew_report "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      error "slew_extracted: unparsed line: $line"
+    }
+    incr slew_pins
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set port [get_ports -quiet $name]
+      if {[llength $port] != 1} {
+        error "slew_extracted: no pin or port $name"
+      }
+      # get_nets takes no port, so the net is found through a pin on it.
+      set net {}
+      foreach iterm [[[sta::sta_to_db_port $port] getNet] getITerms] {
+        set net [get_nets -quiet -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        break
+      }
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {[llength $net] != 1} continue
+    dict set slew_nets [get_full_name $net] $net
+  }
+  puts "slew_extracted: $slew_pins pins over the limit on [dict size $slew_nets] nets, as extracted"
 }
-puts "slew_extracted: $slew_pins pins over the limit on [dict size $slew_nets] nets, as extracted"
+
+# Hold cells with a long wire
+# The HB cells drive like an xp67 gate, and those whose loads lie more than
+# SLEW_EXTRACTED_HOLD_SPAN um apart (half-perimeter, driver included) are
+# buffered too, whatever their slew reads now, because the second route
+# moves them over the limit (three on treefinal9, up to 373 ps).
+if {[info exists ::env(SLEW_EXTRACTED_HOLD_SPAN)] && $::env(SLEW_EXTRACTED_HOLD_SPAN) ne ""} {
+  set hold_span [expr {$::env(SLEW_EXTRACTED_HOLD_SPAN) * $slew_dbu}]
+  set hold_nets 0
+  foreach inst [$slew_block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set db_net [$output getNet]
+    if {$db_net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      lassign [slew_iterm_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$hpwl <= $hold_span} continue
+    set net [get_nets -quiet -of_objects [get_pins [$inst getName]/Y]]
+    if {[llength $net] != 1} continue
+    if {![dict exists $slew_nets [get_full_name $net]]} {
+      dict set slew_nets [get_full_name $net] $net
+      incr hold_nets
+    }
+  }
+  puts "slew_extracted: $hold_nets more nets driven by a hold cell over [expr {$hold_span / $slew_dbu}] um"
+}
 
 set slew_buffers 0
 set slew_fixed 0
@@ -153,7 +197,7 @@ dict for {net_name net} $slew_nets {
 foreach job $slew_jobs {
   lassign $job driver_point loads
   if {[llength $loads] > $slew_group} {
-    foreach group [slew_split $loads $slew_group] {
+    foreach group [slew_split $loads $slew_group $slew_span] {
       set n [llength $group]
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / $n}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / $n}]
@@ -164,11 +208,11 @@ foreach job $slew_jobs {
     }
   } else {
     lassign $driver_point x y
-    insert_buffer -buffer_cell $slew_cell -load_pins [lmap load $loads {lindex $load 0}] \
+    insert_buffer -buffer_cell $slew_drive_cell -load_pins [lmap load $loads {lindex $load 0}] \
       -location [list [expr {double($x) / $slew_dbu}] [expr {double($y) / $slew_dbu}]] \
       -buffer_name slew_drive -net_name slew_drive_net
     incr slew_buffers
   }
   incr slew_fixed
 }
-puts "slew_extracted: $slew_buffers $slew_cell buffers on $slew_fixed nets, $slew_skipped nets left to the clock tree or with no driver or load"
+puts "slew_extracted: $slew_buffers buffers ($slew_cell for groups, $slew_drive_cell next to a driver) on $slew_fixed nets, $slew_skipped nets left to the clock tree or with no driver or load"
