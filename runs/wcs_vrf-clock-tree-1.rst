@@ -380,3 +380,147 @@ register's late one, with no common-path credit between the two, so about
 pin at 61.9 ps at TT behind a clock gate copy with two registers 25 um apart.
 ``treefinal6`` is what the committed flow builds from clock tree 5's first
 route; the clean ``make signoff`` of commit d81c058 is its run from scratch.
+
+The repair round's own flaws: variants ``treefinal7`` to ``treefinal11``
+-------------------------------------------------------------------------
+
+Five more variants took clock tree 5's first route through the repair round
+and the second route (``make VRF_VARIANT=tree5 VRF_FINAL_VARIANT=treefinalN
+.../treefinalN/6_final.gds``, 6 threads, 4 for ``treefinal10`` and ``treefinal11``), each signed
+off on the timing and layout groups (``signoff run`` on a copy of
+``signoff/wcs_vrf.toml`` pointed at the variant, out folder
+``build/signoff/wcs_vrf_treeN``).
+
+``treefinal7`` added the endpoint hold pad (``flow/common/hold_pad.tcl``):
+hold cleared at SS and TT, but setup fell to -36.2 ps on the swap-in inputs.
+Its worst path ran through an ``HB4xp67`` with three entry flops on its
+output, a 309 ps edge and 240 ps of delay::
+
+  3   13.1941    0.3095    0.2408    1.1951 ^ hold10646/Y (HB4xp67_ASAP7_75t_R)
+
+The flow bars ``HB3xp67`` and ``HB4xp67`` at the global route for just this
+reason, yet the partition held 357 of them. The round loads the routed
+database with ``load_design``, which unlike the stock stages does not apply
+``DONT_USE_CELLS``, so its repair could take any cell of the libraries and
+resized 357 of the HB1 and HB2 hold cells into ``HB4xp67``. The round now
+bars the list after loading (``treefinal8``), and setup passes.
+
+``treefinal9`` added three steps to the round, all on the extracted first
+route before the repair:
+
+- Nets with a pin over the slew limit get buffers (``slew_extracted.tcl``).
+  The repair estimates every net by placement, and on that estimate
+  ``repair_design`` passes nets that the extraction shows over the limit
+  (top route 7: more than 100 pins over as extracted, 33 misses found).
+  A net with more than 16 loads is split into groups by halving the longer
+  side of their box, each group with a ``BUFx4f`` at its centre; a net with
+  fewer gets a ``BUFx4f`` next to its driver (36 nets, 37 buffers).
+- The driver of a register clock pin over 72 ps at SS is sized up once after
+  the repair (``clock_leaf_size.tcl``): the gate copy behind the 61.8 ps TT
+  pin, ``u_swap_out.u_out_gate.u_icg_copy20``, read 79.9 ps and became an
+  ``ICGx5``.
+- Paths from the input ports are padded to 12 ps of hold instead of 5 ps,
+  because the west inputs that the round left at up to +5 ps read -3.7 ps at
+  FF after the second route (186 pads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - ``treefinal7``
+     - ``treefinal8``
+     - ``treefinal9``
+   * - setup WNS at SS (ps)
+     - -36.2 (6 endpoints)
+     - +11.0
+     - +2.8
+   * - hold WNS (ps)
+     - -3.7 at FF (3)
+     - -3.6 at FF (1)
+     - +2.2
+   * - pins over the 320 ps slew limit, SS / TT / FF
+     - 6 / 2 / 0
+     - 17 / 10 / 10
+     - 7 / 0 / 0
+   * - worst register clock pin at TT (ps, limit 60)
+     - 61.8
+     - 62.4
+     - 59.2
+   * - register skew at SS (ps)
+     - 57.9
+     - 58.1
+     - 55.7
+   * - port registers from their mean, SS (ps)
+     - 32.0
+     - 32.8
+     - 31.2
+   * - static IR drop, worst rail
+     - 0.88%
+     - 0.89%
+     - 0.89%
+   * - sign-off groups failing
+     - slack, clocks, electrical
+     - slack, clocks, electrical
+     - electrical
+
+The seven pins left on ``treefinal9`` are on three nets, each a hold cell
+(``HB1xp67`` or ``HB2xp67``) that drives a wire of about 50 um, to a port
+buffer (``hold10586`` to ``input542``, 373 ps) or to two swap-in entry flops.
+None was over the limit on the first route, so ``slew_extracted.tcl`` did
+not see them.
+
+``treefinal10`` lowered the limit at which ``slew_extracted.tcl`` buffers a
+net to 272 ps, the repair's own 15% margin. It took 114 nets and made things
+worse: 35 pins over at SS, worst 493.0 ps at ``_21597_/B1``, 24 of them the
+write-data selects of the four bank channels, whose nets had been split into
+groups of up to 16 loads that still spread over the channels, each group with
+one ``BUFx4f`` at its centre. ``treefinal11`` went back to the 320 ps limit,
+bounds each group to 50 um of half-perimeter as well as 16 loads, and buffers
+every hold cell whose loads lie over 40 um away (19 nets). The same 7 pins
+stayed: the round's own hold repair had put a new ``HB2xp67`` at the port end
+of the 50 um wire from ``wb_data[79]`` to its port buffer ``input542``
+(383 ps), after the buffering. ``treefinal12`` runs the hold-cell rule once
+more after the hold repair (16 more nets), ahead of the endpoint pad, which
+takes back the hold that those buffers cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - ``treefinal10``
+     - ``treefinal11``
+     - ``treefinal12``
+   * - setup WNS at SS (ps)
+     - +6.9
+     - +10.5
+     - +12.7
+   * - hold WNS at FF (ps)
+     - +1.9
+     - +0.3
+     - +1.2
+   * - pins over the 320 ps slew limit, SS / TT / FF
+     - 35 / 24 / 20
+     - 7 / 0 / 0
+     - 0 / 0 / 0
+   * - worst register clock pin at TT (ps, limit 60)
+     - 58.2
+     - 59.2
+     - 56.5
+   * - register skew at SS (ps)
+     - 58.9
+     - 56.8
+     - 58.8
+   * - port registers from their mean, SS (ps)
+     - 32.8
+     - 32.0
+     - 32.5
+   * - static IR drop, worst rail
+     - 0.88%
+     - 0.89%
+     - 0.89%
+
+``treefinal12`` is the first partition layout on which every timing and
+layout group of sign-off that we ran passes: slack, clocks, electrical, IR,
+parasitics and corners (``build/signoff/wcs_vrf_tree12``). It is what the
+committed flow (commit 598ed0f) builds from clock tree 5's first route at 6
+threads; the rest of sign-off on it is in the next section.

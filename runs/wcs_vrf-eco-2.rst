@@ -1,5 +1,5 @@
 wcs_vrf ECO 2: the kit update on clock tree 5 (variant treefinal9)
-=================================================================
+==================================================================
 
 The partition's kit-update ECO (``runs/wcs_vrf-eco-1.rst``) ran again, on the
 best routed partition of the day: clock tree 5's first route taken through
