@@ -334,3 +334,48 @@ router's total. Each run has a short record in this folder.
      - pass at both levels
      - 4,840.7 and 3,997.6
      - ``clean-pass-2.rst``
+   * - wcs_vrf clock tree 5, repair round with the don't-use list, extracted slew buffers, clock leaf sizing, input pad margin (variant ``treefinal9``)
+     - repair round on the first route to GDS, sign-off of timing and layout groups
+     - +2.8
+     - 0
+     - +2.2 at FF
+     - not read
+     - not run
+     - not read
+     - ``wcs_vrf-clock-tree-1.rst``
+   * - wcs_vrf clock tree 5, hold cells on long wires buffered before and after the hold repair (variant ``treefinal12``)
+     - repair round on the first route to GDS, sign-off (timing and layout groups, then the rest)
+     - +12.7
+     - 0
+     - +1.2 at FF
+     - not read
+     - see record
+     - not read
+     - ``wcs_vrf-clock-tree-1.rst``
+   * - wcs_vrf kit-update ECO on ``treefinal9``
+     - ECO stages to GDS and views, sign-off of timing, layout and frozen groups
+     - +17.9
+     - 0
+     - +2.6 at FF
+     - 0
+     - not run
+     - not read
+     - ``wcs_vrf-eco-2.rst``
+   * - wcs_top route 8's first route through the mended repair round (variants ``final5``, ``final6``)
+     - repair round to GDS, sign-off of timing and layout groups
+     - -70.6 and -91.4
+     - -1520.0 and -1542.0
+     - -2.7 and -3.0 at FF
+     - not read
+     - not run
+     - not read
+     - ``wcs_top-route-9.rst``
+   * - wcs_top route 9 (route 8's placement from the tree stage, ring spine)
+     - tree stage to GDS, sign-off of timing and layout groups, flat timing, clock report
+     - -54.5
+     - -336.0
+     - passes (every corner)
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-route-9.rst``

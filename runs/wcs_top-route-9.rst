@@ -1,0 +1,112 @@
+wcs_top route 9: the mended repair round and a ring spine
+==========================================================
+
+Top route 8 (``runs/wcs_top-route-7.rst``) left the top with setup on the
+drain data into the store, a hold miss on the swap command inputs at FF,
+scan-enable and partition-input slew, and a ring tree whose root net read
+174.7 ps. These runs take route 8's placement (``build/wcs_top8``, the
+placement of route 7) through the repair round as mended for the partition
+(``runs/wcs_vrf-clock-tree-1.rst``, last section) and, in route 9, through
+the tree stage again with a spine for the ring clock. Every run is on the
+views of partition clock tree 5 (variant ``treefinal5``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start
+     - what changed
+     - command
+   * - ``final5``
+     - route 8's first route
+     - the round bars ``DONT_USE_CELLS``; extracted slew misses buffered
+       (``BUFx4f``); endpoint pads with a ``BUFx4f`` last in front of a
+       partition pin
+     - ``make TOP_WORK=build/wcs_top8 TOP_FINAL_VARIANT=final5 .../final5/6_final.gds``, 4 threads
+   * - route 9
+     - route 8's placement, from the tree stage
+     - ring root at the ``ring_clk`` pin and a buffer in each band on the way
+       down (commit 2036fec), round as ``final5``
+     - ``make TOP_WORK=build/wcs_top9 finish-top``, 6 threads
+   * - ``final6``
+     - route 8's first route
+     - as ``final5``, and a ``BUFx12f`` next to a lone driver, nets over
+       272 ps buffered, input paths padded to 15 ps
+     - ``make TOP_WORK=build/wcs_top8 TOP_FINAL_VARIANT=final6 ...``, 4 threads
+
+Sign-off ran on copies of ``signoff/wcs_top.toml`` pointed at each layout
+(timing and layout groups, ``-j 4``, out folders
+``build/signoff/wcs_top8_final5``, ``build/signoff/wcs_top9`` and
+``build/signoff/wcs_top8_final6``), the own clock report with ``make
+clock-report-top`` (``build/checks-top8f5``, ``build/checks-top9``), and
+flat timing of route 9 with ``make flat-timing`` (``build/wcs_top9/flat``,
+partition ``treefinal5``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 7
+     - ``final5``
+     - route 9
+   * - setup WNS at SS (ps)
+     - -29.9 (22 endpoints)
+     - -70.6 (58)
+     - -54.5 (23)
+   * - hold WNS (ps)
+     - passes
+     - -2.7 at FF (2, ``swap_cmd_simd``)
+     - passes (+1.5 at FF)
+   * - pins over the 320 ps slew limit, SS / TT / FF
+     - 64 / not read / 77
+     - 21 / 13 / 12
+     - 16 / 15 / 15
+   * - port registers from their mean, SS (ps)
+     - 41.5
+     - 30.0
+     - 35.6
+   * - register clock pins at TT, worst (ps, limit 60)
+     - 45.8
+     - 45.8
+     - 44.8
+   * - own clock report, worst tree pin at SS (ps, limit 100)
+     - 113.2 (4 core pins over)
+     - core 82.2, ring root 175.0 (2 pins over)
+     - core 80.6, ring 84.6 (passes)
+   * - flat timing, slow ``func`` setup / fast ``func`` hold (ps)
+     - -33.9 / -6.2
+     - not run
+     - -58.0 / -4.0 (7 endpoints)
+   * - partitions' I and O registers from the core mean, SS / FF (DR-10, ps)
+     - -39.0..+20.2 / -26.0..+18.4
+     - not run
+     - -40.8..+22.1 / -23.3..+16.5
+   * - mean register insertion at SS (ps)
+     - about 760
+     - 778.9
+     - 796.8
+   * - static IR drop, worst rail
+     - 0.76%
+     - 0.76%
+     - 0.76%
+
+The ring spine works: the own clock report passes on every mode and corner
+for the first time on a top layout, with the ring tree at 84.6 ps at its
+worst pin (``ring_spine_2/A``) and its 313 registers 231.0 to 330.6 ps after
+``ring_clk`` at SS.
+
+The round's slew buffering cleared the scan-enable pins (route 7: 38 of them
+in the fill engines at up to 359 ps): what is left at SS is the store's
+write-data selects, ``AO221`` gates whose ``B1`` input is driven by a
+``BUFx4f`` that the round put next to a lone driver and that still drives
+four loads across the store (``_19427_/B1`` at 391.4 ps on route 9). The
+same slow edge is the setup miss: on route 9's worst path the ``AO221``
+takes 244.9 ps with a 352 ps edge at its input::
+
+  4   32.6012    0.0954    0.0228    1.1911 ^ slew_drive35812/Y (BUFx4f_ASAP7_75t_L)
+  1    3.6359    0.0490    0.2449    1.4360 ^ _20445_/Y (AO221x2_ASAP7_75t_R)
+
+Hence ``final6`` puts a ``BUFx12f`` next to a lone driver instead.

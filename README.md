@@ -10,70 +10,65 @@ its first synthesis: 40 SRAM macros (32 `fakeram_256x128`, 8
 `fakeram7_256x256`) and about 194,000 routed instances without fill (37,302
 in each partition, 44,872 of the top's own).
 
-![Placed partition wcs_vrf](doc/wcs_vrf_placed.png)
+![Routed partition wcs_vrf](doc/wcs_vrf_routed.png)
 
-The placed partition, `wcs_vrf` run 7 (`make picture-vrf`): eight register
-bank macros in one row as four pairs whose pins face the shared channels,
-request decode on the west, operand registers on the east. The placed top
-(`wcs_top` run r4, `make picture-top`) is `doc/wcs_top_placed.png`.
+The routed partition, variant `treefinal12` of clock tree 5 (`make
+picture-vrf-routed VRF_FINAL_VARIANT=treefinal12`): eight register bank
+macros in one row as four pairs whose pins face the shared channels, request
+decode on the west, operand registers on the east, the swap buses from the
+north face on M5 and M6. The routed top, route 9 (`make picture-top-routed
+TOP_WORK=build/wcs_top9`), is `doc/wcs_top_routed.png`: the four partitions
+as abstracts with the swap buses crossing them on M7, the store and swap
+logic in the middle region. The placed pictures of the first pass are
+`doc/wcs_vrf_placed.png` and `doc/wcs_top_placed.png`.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran whole from a clean
-checkout at commit d81c058 in 238 minutes (`runs/clean-pass-2.rst`): the
-partition reads SIGNOFF OPEN (24 checks pass; setup, hold and slew on a few
-inputs and one TT clock pin stand in `signoff/pending`), the top SIGNOFF
-FAIL on a stale pending row alone (24 pass; its `clocks` check itself
-passes), and every own script passes except the top's clock report. Review
-finding DR-10 holds in that run's flat timing. The commits after it (the
-endpoint hold pad, the top tree's hub drivers and wide M7, the top's ECO)
-were run on their own (top routes 7 and 8), not from a clean checkout.
-Every figure below names its run.
+The design is **not signed off**. The last whole `make signoff` from a clean
+checkout ran at commit d81c058 (238 minutes, `runs/clean-pass-2.rst`): the
+partition read SIGNOFF OPEN, the top SIGNOFF FAIL on a stale pending row
+alone, and every own script passed except the top's clock report. Since then
+the repair round, the top's tree and the release build have changed, and
+were run on trial layouts, not from a clean checkout. Every figure below
+names its run.
 
-**Partition clock tree.** The partition has a tree of its own
-(`flow/wcs_vrf/clock_tree.tcl`, with the shared procedures in
-`flow/common`): the 27 clock gates copied to each cluster of their registers,
-leaf buffers, taps and a seven-level trunk from a root at the `clk` pin,
-balanced by measurement at the tree stage and again on the global route
-(`runs/wcs_vrf-clock-tree-1.rst`). Clock tree 5, the committed tree, meets
-the register skew target at sign-off (57.5 ps against 60 ps; the stock tree
-builder gave 272.8 ps) with port registers within 32.8 ps of their mean. The
-repair round on the routed partition, which had stopped on clock trees 4 and
-5 with RSZ-0074, now estimates the nets that it changes by placement and
-keeps its buffers, and repairs with a slew and a setup margin (commit
-d81c058). What is left at sign-off: setup -22.0 ps on the swap-in inputs,
-hold -12.0 ps on a few west inputs, 5 slew pins and one register clock pin
-at 61.9 ps at TT (variants `treefinal5` and `treefinal6`).
+**Partition.** The repair round on the routed partition had loaded the
+design without the flow's don't-use list and turned 357 hold cells into the
+barred `HB4xp67`, the cause of the swap-in setup miss. With the list, slew
+misses buffered on the extracted values before the repair (groups bounded in
+loads and span, hold cells on long wires, again after the hold repair), the
+driver of a slow register clock pin sized up once, and input paths padded
+to 12 ps of hold, variant `treefinal12` of clock tree 5 passes every timing
+and layout group of sign-off that was run on it: setup +12.7 ps, hold
++1.2 ps, no slew pin over, register clock pins at most 56.5 ps at TT, port
+registers within 32.5 ps (`runs/wcs_vrf-clock-tree-1.rst`, last sections).
+The rest of sign-off on `treefinal12` is recorded there as well.
 
-**Top clock structure.** The top now has a tree of its own as well
-(`flow/wcs_top/clock_tree.tcl`, doc/plan.rst Clocking): a spine from the
-`clk` pin to a hub in the middle region, branches of equal stages to the four
-partition pins, and the top's registers, gates and store SRAMs on a tree like
-the partition's behind a delay chain that matches the partitions' insertion,
-trimmed at both corners at the tree stage, on the global route and on the
-extracted first route. On top route 7 (`runs/wcs_top-route-7.rst`, on
-clock tree 5's views) review finding DR-10 holds in flat timing for the first
-time (partition I and O registers -39.0 to +20.2 ps from the mean at SS,
--26.0 to +18.4 ps at FF), hold passes at every corner at sign-off, the top's
-port registers lie within 41.5 ps of their mean, and setup is -29.9 ps (drain
-data from `u_vrf0` into the store). Hold misses that the resizer leaves on
-paths from input ports are padded at their endpoints (`flow/common/hold_pad.tcl`).
-Top route 8 added a hub driver for each branch and wide M7 on the nets that
-cross a partition: the four partitions then lie within 3.3 ps of each other
-in flat timing and every spine and branch pin is under the 100 ps clock
-slew limit; two of its changes made things worse and were undone (see the
-record).
+**Top.** The top has a clock structure of its own (`flow/wcs_top/clock_tree.tcl`,
+doc/plan.rst Clocking): a spine from the `clk` pin to a hub in the middle
+region, a driver and branches of equal stages for each partition pin, the
+top's registers, gates and store SRAMs on a partition-style tree behind a
+delay chain, wide M7 on the clock nets over the partitions, and now a root
+and spine for the ring clock too. Route 9 (`runs/wcs_top-route-9.rst`, route
+8's placement from the tree stage) passes the own clock report at every mode
+and corner for the first time (core tree worst 80.6 ps, ring tree 84.6 ps
+against 100 ps), hold at every corner and the `clocks` group at sign-off,
+and DR-10 holds in flat timing (-40.8 to +22.1 ps at SS). Setup misses by
+54.5 ps on the drain data into the store, behind slow edges in the store's
+write-data selects, and 16 slew pins remain; flat fast hold misses by
+4.0 ps on west inputs into the partitions.
 
-**Kit update and ECOs.** `make kit-update` builds the updated platform under
-`build/kit` and its own check counts the change
-(`runs/kit-update-size.rst`). Both levels have their ECO as scripted stages
-on the routed database with their own sign-off configuration
-(`signoff/wcs_vrf_eco.toml`, `signoff/wcs_top_eco.toml`): on partition route
-4, no banned cell left, 1.75% of instances changed, setup -4.7 ps
-(`runs/wcs_vrf-eco-1.rst`); on top route 6, no banned cell left, 4.24%
-changed, setup -66.2 ps and hold -55.0 ps with the updated rules, which route
-6 itself missed before the ECO (`runs/wcs_top-eco-1.rst`). Neither ECO has run
-on the closing databases, and `make signoff` does not run them yet.
+**Kit update, ECOs and release build.** `make kit-update` builds the
+updated platform under `build/kit` (`runs/kit-update-size.rst`). Both levels
+have their ECO as scripted stages on the routed database with their own
+sign-off configuration, and `make signoff` now builds the kit update, both
+ECOs (the top's on the partition's ECO views), their sign-off, flat timing
+of the ECO and hand-off folders of both versions with their own check
+(commit 1dd5b00; not yet run end to end). The partition's ECO on
+`treefinal9` changes 0.96% of the instances, leaves no banned cell, passes
+slack and the frozen items, and misses 8 slew pins and one TT clock pin at
+62.8 ps with the raised capacitance (`runs/wcs_vrf-eco-2.rst`). The top's
+ECO has only run on top route 6 (`runs/wcs_top-eco-1.rst`).
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
@@ -88,15 +83,15 @@ for the register comparison with the RTL.
 | line and branch coverage, wcs_top | 90% | 100% (605 lines), 100% (204 branches) | sign-off `coverage`, top route 4 run |
 | mutants caught, wcs_vrf | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants`, partition route 4 run |
 | line and branch coverage, wcs_vrf | 90% | 100% (214 lines), 100% (74 branches) | sign-off `coverage`, partition route 4 run |
-| partition setup, SS, extracted, sign-off | 0 | -22.0 ps (7 endpoints, north inputs into the swap-in entries; clock tree 3: -9.2 ps) | clock tree 5, variant `treefinal6`, `runs/wcs_vrf-clock-tree-1.rst` |
-| partition hold, every corner, sign-off | 0 | -12.0 ps at SS, -4.6 ps at FF (3 and 17 endpoints, west inputs into the I registers); the endpoint pad since clears them on the same first route (variant `treefinal7`) | clock tree 5, `treefinal6` |
-| partition port registers within 5% of the mean clock arrival | 45.45 ps | 32.8 ps at SS (none of 3,410 over; route 4: 95.8 ps) | clock tree 5, `treefinal5` |
-| partition register clock pin slew at TT | 60 ps | 61.9 ps (1 of 7,384 over, behind a clock gate copy with two registers 25 um apart; route 4: 244.3 ps) | clock tree 5, `treefinal5` |
-| partition register clock skew at SS, sign-off | 60 ps (tree target) | 57.5 ps (route 4: 272.8 ps) | clock tree 5, `treefinal5` |
-| partition pins over the slew limit, SS | none | 5, worst 367.7 ps (`treefinal5` without the repair's slew margin: 25) | clock tree 5, `treefinal6` |
-| partition clock insertion at SS (mean register) | about 250 ps (tree target) | 354.7 ps | clock tree 5, `treefinal5` |
+| partition setup, SS, extracted, sign-off | 0 | +12.7 ps (clean run of d81c058: -22.0 ps on the swap-in inputs) | clock tree 5, variant `treefinal12`, `runs/wcs_vrf-clock-tree-1.rst` |
+| partition hold, every corner, sign-off | 0 | +1.2 ps at FF, +7.1 ps at TT, +10.3 ps at SS (clean run of d81c058: -12.0 ps at SS) | clock tree 5, `treefinal12` |
+| partition port registers within 5% of the mean clock arrival | 45.45 ps | 32.5 ps at SS (none of 3,410 over; route 4: 95.8 ps) | clock tree 5, `treefinal12` |
+| partition register clock pin slew at TT | 60 ps | 56.5 ps (none of 7,384 over; the gate copy behind the former 61.9 ps pin is an ICGx5; route 4: 244.3 ps) | clock tree 5, `treefinal12` |
+| partition register clock skew at SS, sign-off | 60 ps (tree target) | 58.8 ps (route 4: 272.8 ps) | clock tree 5, `treefinal12` |
+| partition pins over the slew limit, every corner | none | none (`treefinal9`: 7, `treefinal6`: 5) | clock tree 5, `treefinal12` |
+| partition clock insertion at SS (mean register) | about 250 ps (tree target) | 354.2 ps | clock tree 5, `treefinal12` |
 | partition DRC, LVS, routing | clean | pass | clock tree 5, `treefinal5` |
-| partition static IR drop | 1.0% | 0.88% (worst rail) | clock tree 5, `treefinal5` |
+| partition static IR drop | 1.0% | 0.89% (worst rail) | clock tree 5, `treefinal12` |
 | macro input hold at FF (review finding DR-9) | 0 | +4.1 ps worst of 1,104 | `runs/first-pass.rst` |
 | partition instances | about 27,000 | 37,302 routed without fill (26,806 placed, then 10,496 clock, hold and repair cells) | `runs/wcs_vrf-route-4.rst` |
 | partition utilization | 52% | 52.5% at the floorplan, 58% routed | `wcs_vrf` run 7, route 4 |
@@ -104,15 +99,15 @@ for the register comparison with the RTL.
 | SLVT share | at most 35% | 6.2% of the partition's logic cells | `make check-targets-vrf`, route 4 |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, route 4 |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 105.2 ps at SS with the late derate (1 pin over, the trunk's first input; route 4: 197 pins, 252.5 ps); root repeaters since, not read on clock tree 5 | `make clock-report-vrf`, clock tree 3 |
-| top setup, SS, extracted, sign-off | 0 | -29.9 ps (22 endpoints, drain data from `u_vrf0` into store bank 2; route 6: -61.1 ps) | top route 7, `runs/wcs_top-route-7.rst` |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+3.4 ps; route 6: -48.8 ps at FF) | top route 7 |
-| top port registers within 5% of the mean clock arrival | 45.45 ps | 41.5 ps at SS (none of 41 over; route 6: 50.4 ps) | top route 7 |
-| top register clock pin slew at TT | 60 ps | 45.8 ps (none over) | top route 7 |
-| top pins over the slew limit, SS | none | 64 at SS, worst 224.2 ps at partition inputs behind a BUFx2 hold pad (limit 147.7 ps from the view; BUFx4f pads since), and scan enable pins at TT and FF (380.5 ps) | top route 7 |
-| flat timing across both levels, slow `func` | 0 | setup -33.9 ps (drain data from `u_vrf0`), hold +8.6 ps; route 6: -64.9 and -54.1 ps | `make flat-timing`, top route 7 |
-| flat timing, fast `func` | 0 | hold -6.2 ps (7 endpoints, west inputs into `u_vrf2`); route 6: -57.4 ps | `make flat-timing`, top route 7 |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -39.0 to +20.2 ps at SS, -26.0 to +18.4 ps at FF (route 6: -61.5 to +41.7 ps) | `make flat-timing`, top route 7 |
-| top static IR drop | 2.0% | 0.76% (worst rail; route 6: 0.60%) | top route 7 |
+| top setup, SS, extracted, sign-off | 0 | -54.5 ps (23 endpoints, drain data from `u_vrf3` into store bank 1; route 7: -29.9 ps) | top route 9, `runs/wcs_top-route-9.rst` |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+1.5 ps at FF) | top route 9 |
+| top port registers within 5% of the mean clock arrival | 45.45 ps | 35.6 ps at SS (none of 41 over; route 6: 50.4 ps) | top route 9 |
+| top register clock pin slew at TT | 60 ps | 44.8 ps (none over) | top route 9 |
+| top pins over the slew limit, SS | none | 16, worst 391.4 ps at the store's write-data selects (route 7: 64) | top route 9 |
+| flat timing across both levels, slow `func` | 0 | setup -58.0 ps (drain data from `u_vrf3`), hold +8.6 ps; route 7: -33.9 ps | `make flat-timing`, top route 9 on `treefinal5` |
+| flat timing, fast `func` | 0 | hold -4.0 ps (7 endpoints, west inputs into the partitions; `shift`: -7.4 ps); route 7: -6.2 ps | `make flat-timing`, top route 9 |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -40.8 to +22.1 ps at SS, -23.3 to +16.5 ps at FF (route 6: -61.5 to +41.7 ps) | `make flat-timing`, top route 9 |
+| top static IR drop | 2.0% | 0.76% (worst rail; route 6: 0.60%) | top route 9 |
 | top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | `runs/wcs_top-route-4.rst` |
 | top power (workload, TT) | none given | 327.6 mW, of which 303.3 mW in the macros and partitions | `runs/wcs_top-route-4.rst` |
 | top instances of its own | about 18,000 | 44,872 routed without fill (27,156 cells, 17,716 taps) | `runs/wcs_top-route-4.rst` |
@@ -120,65 +115,60 @@ for the register comparison with the RTL.
 | SLVT share, top | at most 35% | 11.0% of the top's logic cells | `make check-targets-top`, top route 4 |
 | scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, top route 4 |
 | scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8, top 37 of 37 | `make scan-inputs-vrf`, `make scan-inputs-top`, routes 4 |
-| clock-path slew in the SDC, top | 100 ps | 113.2 ps at SS (4 core tree pins over, at the far ends of runs over a partition and of the hub's net; route 6: 29 pins, 176.4 ps); the ring tree passes (98.3 ps) | `make clock-report-top`, top route 7 |
+| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner: core tree 80.6 ps, ring tree 84.6 ps at SS (route 7: 4 pins over, 113.2 ps; route 8: ring root 175.0 ps) | `make clock-report-top`, top route 9 |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
-| partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.75% (574 instances) | `make eco-vrf eco-check` on partition route 4, `runs/wcs_vrf-eco-1.rst` |
+| partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 0.96% (263 of 27,313) on `treefinal9`; 1.75% on route 4 | `make eco-vrf-views eco-check` on `treefinal9`, `runs/wcs_vrf-eco-2.rst` |
 | top ECO: no banned cell left, changed instances | none, at most 5% | none left, 4.24% (1,391 of 32,834), no macro, partition or port moved | `make eco-top eco-top-check` on top route 6, `runs/wcs_top-eco-1.rst` |
-| partition ECO timing with the updated rules, sign-off | 0 | setup -4.7 ps, hold -2.4 ps, 37 slew pins; port skew 102.2 ps (the tree is route 4's) | `runs/wcs_vrf-eco-1.rst` |
+| partition ECO timing with the updated rules, sign-off | 0 | on `treefinal9`: setup +17.9 ps, hold +2.6 ps, 8 slew pins, one TT clock pin at 62.8 ps | `runs/wcs_vrf-eco-2.rst` |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck` |
 
 ## Open items and known weaknesses
 
-- Partition setup on the swap-in inputs (`sw_in_data` into the swap-in
-  entries, -22.0 ps on clock tree 5): each input bit fans out to eight entry
-  flops spread over the north band, behind the hold cells that the input's
-  zero minimum delay calls for.
-- The repair round on the routed database estimates the nets that it changes
-  by placement (the global route's trees stopped it with RSZ-0074), and its
-  estimate was about 29 ps optimistic on the swap-in paths and let 25 slews
-  through on clock tree 5, so it repairs with a 10 ps setup and a 15% slew
-  margin. Each level's repair runs once, in a session of its own, followed
-  by a fresh detailed route of every net.
-- The partition's tree misses its insertion target (354.7 ps against about
-  250 ps) and one register clock pin reads 61.9 ps at TT against 60 ps.
-- The top's setup misses on drain data from `u_vrf0` into the store
-  (-29.9 ps on top route 7), the longest swap-bus run.
+- The repair round on the routed database estimates every net by placement,
+  and on that estimate it passes nets that the extraction shows over the
+  slew limit. It now buffers those nets on the extracted values before the
+  repair, and hold cells on long wires before and after its hold repair, but
+  a net that passes on the first route can still miss after the second one.
+  Each level's repair runs once, in a session of its own, followed by a fresh
+  detailed route of every net.
+- The partition's tree misses its insertion target (354.2 ps against about
+  250 ps on `treefinal12`).
+- The top's setup misses on the drain data from the outer partitions into
+  the store (-54.5 ps on top route 9): the runs over the partitions take
+  about 190 ps each and the store's write-data selects see edges up to
+  391 ps. A strong buffer next to each lone driver and buffering from 272 ps
+  on (variant `final6`) cleared most slew pins (9 left) but cost setup
+  (-91.4 ps); those settings stay in the top's repair round on trial.
+- Flat timing at FF misses hold by 4.0 ps (`shift`: 7.4 ps) on west inputs
+  into the partitions (top route 9), which sign-off at the top passes.
 - The top's tree cannot bring its registers and the partitions together at
   both corners: the chain's buffers fall to about half their delay at FF and
-  the partitions' insertion to 64%, so the partitions sit about 10 ps early
-  at SS and 28 ps late at FF against the top's registers. DR-10 still holds,
-  because the four partitions track each other.
-- The top's insertion delay is about 760 ps at SS against a target of about
-  450 ps (the partitions' own 338 ps, about 380 um of spine from the north
-  pin, and a chain to match).
-- Clock-path slew at the top: on top route 7 four tree pins read 104.7 to
-  113.2 ps at SS at the ends of the 117 um runs of M7 over a partition and
-  of the hub's net; with wide M7 and hub drivers (top route 8) those pins
-  pass (82.2 ps worst), but the ring tree's root net from the north pin read
-  174.7 ps, as the tree builder left about 380 um of it unbuffered.
+  the partitions' insertion to 64%. DR-10 still holds, because the four
+  partitions track each other.
+- The top's insertion delay is about 797 ps at SS (top route 9) against a
+  target of about 450 ps (the partitions' own 354 ps, about 380 um of spine
+  from the north pin, and a chain to match).
 - The swap command and phase registers beyond the partitions read 89 to
-  228 ps late on the extracted first route where the global route had them
-  early. Feeding them from higher up on that reading broke setup on their
-  inputs (top route 8), leaving them alone broke hold (variant `final3`),
-  and taking out their trims, as top route 7 and the clean run did, signed
-  off; the trim on the extracted route does that now. Keeping those
-  registers in the middle region would remove the question.
-- The scan enable pins of some top registers miss the slew limit (423 ps on
-  top route 8) although the repair round releases `scan_en` for its slew
-  repair; not understood.
+  229 ps late on the extracted first route where the global route had them
+  early (route 9: 228.7 ps). The trim on the extracted route only takes out
+  their trims, as route 7, the clean run and route 9 did; on route 9 their
+  inputs pass hold by 1.5 ps at FF, and on route 8's placement with the
+  current round (`final5`, `final6`) they miss by 2.7 and 3.0 ps. Keeping
+  those registers in the middle region would remove the question.
 - Hold left by the resizer on input paths is padded at the endpoints by
-  `hold_pad.tcl` with BUFx2 cells. In front of a partition pin such a pad
-  gives the pin a 224 ps edge against the view's 148 ps limit (64 pins on top
-  route 7); BUFx4f pads cost too much setup (top route 8). A pad whose last
-  cell is strong is the next step.
+  `hold_pad.tcl` (BUFx2 cells, a BUFx4f last in front of a partition pin).
+  On the top's west inputs each BUFx2 costs about 20 ps of setup, and 575
+  partition pins take 1,540 pad cells on top route 9's repair (variant
+  `final2`).
 - Balancing on the global route can only move buffers: a cell changed on an
   incrementally routed design stops the resizer with EST-0104
-  (`runs/wcs_vrf-clock-tree-1.rst`).
-- Both ECOs take up every signal wire and route again; the top's ECO ran on
-  top route 6 (with the views of partition clock tree 1), whose setup, hold,
-  slew and port skew already failed before it, and its equivalence is not
-  proved. Neither ECO has run on a closing database, and `make signoff` does
-  not run them yet.
+  (`runs/wcs_vrf-clock-tree-1.rst`), so clock leaf drivers are sized after
+  the repair round's last timing query.
+- Both ECOs take up every signal wire and route again. The partition's ECO
+  on `treefinal9` misses 8 slew pins and one TT clock pin with the raised
+  capacitance; the top's ECO ran only on top route 6, and its equivalence is
+  not proved. `make signoff` runs both, but has not yet been run whole with
+  them.
 - The top's IR figures rest on the partition's supply straps being given in
   pieces in its abstract (`doc/plan.rst`, Power).
 - In the top's `func` mode the scan inputs carry no setup check; the reason
@@ -197,9 +187,11 @@ for the register comparison with the RTL.
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- Top route 7 and the variants of partition clock tree 5 were signed off on
-  the timing and layout groups only (treefinal5 whole); DRC, LVS,
-  equivalence and the bench ran on them only through the clean run.
+- The trial layouts of this stage (partition `treefinal7` to `treefinal12`,
+  top routes 8 and 9 and their variants) were signed off on the timing and
+  layout groups; the rest of sign-off ran on `treefinal12` only
+  (`runs/wcs_vrf-clock-tree-1.rst`). DRC, LVS, equivalence and the bench ran
+  on the top only through the clean run of d81c058.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
