@@ -110,3 +110,18 @@ takes 244.9 ps with a 352 ps edge at its input::
   1    3.6359    0.0490    0.2449    1.4360 ^ _20445_/Y (AO221x2_ASAP7_75t_R)
 
 Hence ``final6`` puts a ``BUFx12f`` next to a lone driver instead.
+
+``final6`` took the same first route as ``final5`` with a ``BUFx12f`` next
+to each lone driver, every net over 272 ps buffered (108 nets, 210 buffers)
+and input paths padded to 15 ps (1,590 pad cells). It cleared most slew pins
+and lost setup (``build/signoff/wcs_top8_final6``)::
+
+  FAIL  electrical  slew/func/SS: 9 pins over; worst place27146/A 0.4366 ns (at most 0.32)
+  FAIL  slack       setup/func/SS: -0.091404 ns, u_vrf0/sw_out_data[45] to u_swap_store.bank[2].macro[0]...wd_in[45]; 89 of 8946 endpoints
+                    hold/func/FF: -0.002971 ns, swap_cmd_simd[1] to u_swap_ctrl.command_simd[1]$_DFF_P_/D; 2 endpoints
+
+On its worst path the ``BUFx12f`` drives the run over ``u_vrf1`` with a
+10.9 ps edge, and the run still takes 190.8 ps to the repeater on its far
+side, as the ``BUFx4f`` of ``final5`` took 186.6 ps: the delay is in the
+wire, not in its driver. The 15 ps pad margin did not clear the command
+inputs, which read 3.0 ps short at FF after the second route.

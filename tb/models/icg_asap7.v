@@ -21,3 +21,13 @@ module ICGx4_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   ICGx1_ASAP7_75t_L u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 
 endmodule
+
+// ICGx5_ASAP7_75t_L, which the repair round puts in where a gate copy drives
+// a slow register clock pin
+module ICGx5_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_L u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+
+endmodule
