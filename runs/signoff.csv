@@ -32,3 +32,19 @@ wcs_vrf,setup_slack_ns,-0.022044
 wcs_vrf,synth_cells,19562
 wcs_vrf,timed_endpoints,35410
 wcs_vrf,wire_length_um,503306
+wcs_vrf_tf12,bench_read_latency,5
+wcs_vrf_tf12,bench_swap_cycles,141
+wcs_vrf_tf12,bench_swap_cycles_one_bank,138
+wcs_vrf_tf12,bench_swap_cycles_two_in_10,171
+wcs_vrf_tf12,cell_area_um2,4851.31
+wcs_vrf_tf12,core_area_um2,29012.7
+wcs_vrf_tf12,die_area_um2,30041.4
+wcs_vrf_tf12,excepted_endpoints,0
+wcs_vrf_tf12,exceptions,2
+wcs_vrf_tf12,hold_slack_ns,0.001172
+wcs_vrf_tf12,period_ns,0.909
+wcs_vrf_tf12,power_mw,61.8981
+wcs_vrf_tf12,setup_slack_ns,0.012658
+wcs_vrf_tf12,synth_cells,19562
+wcs_vrf_tf12,timed_endpoints,35410
+wcs_vrf_tf12,wire_length_um,502381

@@ -524,3 +524,38 @@ layout group of sign-off that we ran passes: slack, clocks, electrical, IR,
 parasitics and corners (``build/signoff/wcs_vrf_tree12``). It is what the
 committed flow (commit 598ed0f) builds from clock tree 5's first route at 6
 threads; the rest of sign-off on it is in the next section.
+
+Whole sign-off on ``treefinal12``: SIGNOFF PASS
+-----------------------------------------------
+
+Every group of sign-off then ran on ``treefinal12`` in one run, on a copy of
+``signoff/wcs_vrf.toml`` whose ``odb`` and ``gds`` point at the variant
+(``signoff run ... -j 8 --record``, out folder
+``build/signoff/wcs_vrf_tree12_full``, about 14 minutes)::
+
+  PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+        placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack,
+        clocks, electrical, sdc, constrained, exceptions, goals
+  N/A   frozen, antenna, rebuilt, levels, faults
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS wcs_vrf_tf12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Among its items: setup +12.7 ps and hold +1.2 ps, 1,039 outputs and 7,384
+registers proved equal to the synthesised netlist, LVS with no short and
+none of 28,933 nets open, 258 DRC rules with no marker, mutants 29 of 30 and
+18 of 20 caught, 100% line and branch coverage, 61.9 mW at TT on the
+workload. The rows of ``runs/signoff.csv`` named ``wcs_vrf_tf12`` come from
+this run.
+
+The project's own checks on the same layout (``CHECK_VRF_RESULTS`` pointed at
+the variant, ``build/checks-tf12``) pass too: the targets (pins 772 east on
+M4, 558 north on M5, 291 west on M4; signal wires up to M6), the scan inputs
+(8 scan inputs reach only the 8 SI pins on ``scan_en``), the clock report
+(no tree pin over 100 ps at SS, the worst 99.4 ps at a gate copy's clock
+input) and the shift simulation (8 chains of 923 flops,
+``SCAN_BUILD=build/scan-tf12``), which needed a model of ``ICGx5`` for the
+gate copy that the round sizes up.
+
+This is a trial layout built from clock tree 5's first route with the
+committed repair round, not a ``make signoff`` from a clean checkout, and
+the top has not been built on its views.
