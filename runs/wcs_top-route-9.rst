@@ -33,13 +33,19 @@ views of partition clock tree 5 (variant ``treefinal5``).
      - as ``final5``, and a ``BUFx12f`` next to a lone driver, nets over
        272 ps buffered, input paths padded to 15 ps
      - ``make TOP_WORK=build/wcs_top8 TOP_FINAL_VARIANT=final6 ...``, 4 threads
+   * - route 9 ``final2``
+     - route 9's first route
+     - the round of commit 598ed0f: as ``final6``, and slew groups bounded
+       in span as well as loads
+     - ``make TOP_WORK=build/wcs_top9 TOP_FINAL_VARIANT=final2 ...``, 6 threads
 
 Sign-off ran on copies of ``signoff/wcs_top.toml`` pointed at each layout
 (timing and layout groups, ``-j 4``, out folders
-``build/signoff/wcs_top8_final5``, ``build/signoff/wcs_top9`` and
-``build/signoff/wcs_top8_final6``), the own clock report with ``make
-clock-report-top`` (``build/checks-top8f5``, ``build/checks-top9``), and
-flat timing of route 9 with ``make flat-timing`` (``build/wcs_top9/flat``,
+``build/signoff/wcs_top8_final5``, ``build/signoff/wcs_top9``,
+``build/signoff/wcs_top8_final6`` and ``build/signoff/wcs_top9_final2``),
+the own clock report with ``make clock-report-top`` (``build/checks-top8f5``,
+``build/checks-top9``, ``build/checks-top9f2``), and flat timing with ``make
+flat-timing`` (``build/wcs_top9/flat`` and ``build/wcs_top9/flat2``,
 partition ``treefinal5``).
 
 Results
@@ -52,46 +58,57 @@ Results
      - route 7
      - ``final5``
      - route 9
+     - route 9 ``final2``
    * - setup WNS at SS (ps)
      - -29.9 (22 endpoints)
      - -70.6 (58)
      - -54.5 (23)
+     - -23.1 (20)
    * - hold WNS (ps)
      - passes
      - -2.7 at FF (2, ``swap_cmd_simd``)
      - passes (+1.5 at FF)
+     - passes (+1.1 at FF)
    * - pins over the 320 ps slew limit, SS / TT / FF
      - 64 / not read / 77
      - 21 / 13 / 12
      - 16 / 15 / 15
+     - 4 / 2 / 2 (328.2 ps)
    * - port registers from their mean, SS (ps)
      - 41.5
      - 30.0
      - 35.6
+     - 35.5
    * - register clock pins at TT, worst (ps, limit 60)
      - 45.8
      - 45.8
      - 44.8
+     - 45.4
    * - own clock report, worst tree pin at SS (ps, limit 100)
      - 113.2 (4 core pins over)
      - core 82.2, ring root 175.0 (2 pins over)
      - core 80.6, ring 84.6 (passes)
+     - core 80.5, ring 85.0 (passes)
    * - flat timing, slow ``func`` setup / fast ``func`` hold (ps)
      - -33.9 / -6.2
      - not run
      - -58.0 / -4.0 (7 endpoints)
+     - -27.3 / -1.9 (``shift`` -5.6)
    * - partitions' I and O registers from the core mean, SS / FF (DR-10, ps)
      - -39.0..+20.2 / -26.0..+18.4
      - not run
      - -40.8..+22.1 / -23.3..+16.5
+     - -40.6..+20.2 / -24.1..+17.1
    * - mean register insertion at SS (ps)
      - about 760
      - 778.9
      - 796.8
+     - not read
    * - static IR drop, worst rail
      - 0.76%
      - 0.76%
      - 0.76%
+     - 0.77%
 
 The ring spine works: the own clock report passes on every mode and corner
 for the first time on a top layout, with the ring tree at 84.6 ps at its
@@ -125,3 +142,17 @@ On its worst path the ``BUFx12f`` drives the run over ``u_vrf1`` with a
 side, as the ``BUFx4f`` of ``final5`` took 186.6 ps: the delay is in the
 wire, not in its driver. The 15 ps pad margin did not clear the command
 inputs, which read 3.0 ps short at FF after the second route.
+
+Route 9's first route through the round of commit 598ed0f (variant
+``final2``) is the best top layout so far: setup -23.1 ps at SS on 20
+endpoints (drain data from ``u_vrf0`` into store bank 0), hold passes at
+every corner, 4 pins over the slew limit at SS, the worst at 328.2 ps, and
+the own clock report passes. The round put 213 buffers on 95 nets over
+272 ps and 1,540 pad cells, with a ``BUFx4f`` last in front of 575
+partition pins. Setup here moved the other way from route 8's placement
+(``final6``, -91.4 ps), so the round's settings do not explain the drain
+paths alone; the runs over the partitions stay the long part of them.
+
+Not run on these layouts: DRC, LVS, equivalence, the bench, the scan checks
+and the rest of sign-off; no top layout has yet been built on the views of
+partition variant ``treefinal12``.

@@ -38,11 +38,14 @@ barred `HB4xp67`, the cause of the swap-in setup miss. With the list, slew
 misses buffered on the extracted values before the repair (groups bounded in
 loads and span, hold cells on long wires, again after the hold repair), the
 driver of a slow register clock pin sized up once, and input paths padded
-to 12 ps of hold, variant `treefinal12` of clock tree 5 passes every timing
-and layout group of sign-off that was run on it: setup +12.7 ps, hold
-+1.2 ps, no slew pin over, register clock pins at most 56.5 ps at TT, port
-registers within 32.5 ps (`runs/wcs_vrf-clock-tree-1.rst`, last sections).
-The rest of sign-off on `treefinal12` is recorded there as well.
+to 12 ps of hold, variant `treefinal12` of clock tree 5 reads **SIGNOFF
+PASS** in one whole run of sign-off (28 checks pass, the rest are not
+applicable): setup +12.7 ps, hold +1.2 ps, no slew pin over, register clock
+pins at most 56.5 ps at TT, port registers within 32.5 ps, DRC, LVS and
+equivalence clean, and the own checks pass on it
+(`runs/wcs_vrf-clock-tree-1.rst`, last sections). It is a trial layout built
+by the committed flow from clock tree 5's first route, not a `make signoff`
+from a clean checkout.
 
 **Top.** The top has a clock structure of its own (`flow/wcs_top/clock_tree.tcl`,
 doc/plan.rst Clocking): a spine from the `clk` pin to a hub in the middle
@@ -51,12 +54,14 @@ top's registers, gates and store SRAMs on a partition-style tree behind a
 delay chain, wide M7 on the clock nets over the partitions, and now a root
 and spine for the ring clock too. Route 9 (`runs/wcs_top-route-9.rst`, route
 8's placement from the tree stage) passes the own clock report at every mode
-and corner for the first time (core tree worst 80.6 ps, ring tree 84.6 ps
-against 100 ps), hold at every corner and the `clocks` group at sign-off,
-and DR-10 holds in flat timing (-40.8 to +22.1 ps at SS). Setup misses by
-54.5 ps on the drain data into the store, behind slow edges in the store's
-write-data selects, and 16 slew pins remain; flat fast hold misses by
-4.0 ps on west inputs into the partitions.
+and corner for the first time (core tree worst 80.5 ps, ring tree 85.0 ps
+against 100 ps). Taken through the mended repair round (variant `final2`),
+it passes hold at every corner, the `clocks` group and IR at sign-off, and
+DR-10 holds in flat timing (-40.6 to +20.2 ps at SS); setup misses by
+23.1 ps on the drain data into the store, 4 slew pins remain (328.2 ps at
+worst), and flat timing misses setup by 27.3 ps and hold at FF by 1.9 ps
+(`shift`: 5.6 ps) on west inputs into the partitions. It is built on the
+views of partition clock tree 5 (`treefinal5`), not yet on `treefinal12`.
 
 **Kit update, ECOs and release build.** `make kit-update` builds the
 updated platform under `build/kit` (`runs/kit-update-size.rst`). Both levels
@@ -90,7 +95,7 @@ for the register comparison with the RTL.
 | partition register clock skew at SS, sign-off | 60 ps (tree target) | 58.8 ps (route 4: 272.8 ps) | clock tree 5, `treefinal12` |
 | partition pins over the slew limit, every corner | none | none (`treefinal9`: 7, `treefinal6`: 5) | clock tree 5, `treefinal12` |
 | partition clock insertion at SS (mean register) | about 250 ps (tree target) | 354.2 ps | clock tree 5, `treefinal12` |
-| partition DRC, LVS, routing | clean | pass | clock tree 5, `treefinal5` |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass; DRC, LVS, equivalence, bench, mutants, coverage among them) | clock tree 5, `treefinal12`, `build/signoff/wcs_vrf_tree12_full` |
 | partition static IR drop | 1.0% | 0.89% (worst rail) | clock tree 5, `treefinal12` |
 | macro input hold at FF (review finding DR-9) | 0 | +4.1 ps worst of 1,104 | `runs/first-pass.rst` |
 | partition instances | about 27,000 | 37,302 routed without fill (26,806 placed, then 10,496 clock, hold and repair cells) | `runs/wcs_vrf-route-4.rst` |
@@ -99,15 +104,15 @@ for the register comparison with the RTL.
 | SLVT share | at most 35% | 6.2% of the partition's logic cells | `make check-targets-vrf`, route 4 |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, route 4 |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 105.2 ps at SS with the late derate (1 pin over, the trunk's first input; route 4: 197 pins, 252.5 ps); root repeaters since, not read on clock tree 5 | `make clock-report-vrf`, clock tree 3 |
-| top setup, SS, extracted, sign-off | 0 | -54.5 ps (23 endpoints, drain data from `u_vrf3` into store bank 1; route 7: -29.9 ps) | top route 9, `runs/wcs_top-route-9.rst` |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+1.5 ps at FF) | top route 9 |
-| top port registers within 5% of the mean clock arrival | 45.45 ps | 35.6 ps at SS (none of 41 over; route 6: 50.4 ps) | top route 9 |
-| top register clock pin slew at TT | 60 ps | 44.8 ps (none over) | top route 9 |
-| top pins over the slew limit, SS | none | 16, worst 391.4 ps at the store's write-data selects (route 7: 64) | top route 9 |
-| flat timing across both levels, slow `func` | 0 | setup -58.0 ps (drain data from `u_vrf3`), hold +8.6 ps; route 7: -33.9 ps | `make flat-timing`, top route 9 on `treefinal5` |
-| flat timing, fast `func` | 0 | hold -4.0 ps (7 endpoints, west inputs into the partitions; `shift`: -7.4 ps); route 7: -6.2 ps | `make flat-timing`, top route 9 |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -40.8 to +22.1 ps at SS, -23.3 to +16.5 ps at FF (route 6: -61.5 to +41.7 ps) | `make flat-timing`, top route 9 |
-| top static IR drop | 2.0% | 0.76% (worst rail; route 6: 0.60%) | top route 9 |
+| top setup, SS, extracted, sign-off | 0 | -23.1 ps (20 endpoints, drain data from `u_vrf0` into store bank 0; route 7: -29.9 ps) | top route 9, variant `final2`, `runs/wcs_top-route-9.rst` |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+1.1 ps at FF) | top route 9 `final2` |
+| top port registers within 5% of the mean clock arrival | 45.45 ps | 35.5 ps at SS (none of 41 over; route 6: 50.4 ps) | top route 9 `final2` |
+| top register clock pin slew at TT | 60 ps | 45.4 ps (none over) | top route 9 `final2` |
+| top pins over the slew limit, SS | none | 4, worst 328.2 ps at the store's write-data selects (route 7: 64) | top route 9 `final2` |
+| flat timing across both levels, slow `func` | 0 | setup -27.3 ps (drain data into the store), hold +8.6 ps; route 7: -33.9 ps | `make flat-timing`, top route 9 `final2` on `treefinal5` |
+| flat timing, fast `func` | 0 | hold -1.9 ps (west inputs into the partitions; `shift`: -5.6 ps); route 7: -6.2 ps | `make flat-timing`, top route 9 `final2` |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -40.6 to +20.2 ps at SS, -24.1 to +17.1 ps at FF (route 6: -61.5 to +41.7 ps) | `make flat-timing`, top route 9 `final2` |
+| top static IR drop | 2.0% | 0.77% (worst rail; route 6: 0.60%) | top route 9 `final2` |
 | top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | `runs/wcs_top-route-4.rst` |
 | top power (workload, TT) | none given | 327.6 mW, of which 303.3 mW in the macros and partitions | `runs/wcs_top-route-4.rst` |
 | top instances of its own | about 18,000 | 44,872 routed without fill (27,156 cells, 17,716 taps) | `runs/wcs_top-route-4.rst` |
@@ -115,7 +120,7 @@ for the register comparison with the RTL.
 | SLVT share, top | at most 35% | 11.0% of the top's logic cells | `make check-targets-top`, top route 4 |
 | scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, top route 4 |
 | scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8, top 37 of 37 | `make scan-inputs-vrf`, `make scan-inputs-top`, routes 4 |
-| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner: core tree 80.6 ps, ring tree 84.6 ps at SS (route 7: 4 pins over, 113.2 ps; route 8: ring root 175.0 ps) | `make clock-report-top`, top route 9 |
+| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner: core tree 80.5 ps, ring tree 85.0 ps at SS (route 7: 4 pins over, 113.2 ps; route 8: ring root 175.0 ps) | `make clock-report-top`, top route 9 `final2` |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 0.96% (263 of 27,313) on `treefinal9`; 1.75% on route 4 | `make eco-vrf-views eco-check` on `treefinal9`, `runs/wcs_vrf-eco-2.rst` |
 | top ECO: no banned cell left, changed instances | none, at most 5% | none left, 4.24% (1,391 of 32,834), no macro, partition or port moved | `make eco-top eco-top-check` on top route 6, `runs/wcs_top-eco-1.rst` |
@@ -134,13 +139,14 @@ for the register comparison with the RTL.
 - The partition's tree misses its insertion target (354.2 ps against about
   250 ps on `treefinal12`).
 - The top's setup misses on the drain data from the outer partitions into
-  the store (-54.5 ps on top route 9): the runs over the partitions take
-  about 190 ps each and the store's write-data selects see edges up to
-  391 ps. A strong buffer next to each lone driver and buffering from 272 ps
-  on (variant `final6`) cleared most slew pins (9 left) but cost setup
-  (-91.4 ps); those settings stay in the top's repair round on trial.
-- Flat timing at FF misses hold by 4.0 ps (`shift`: 7.4 ps) on west inputs
-  into the partitions (top route 9), which sign-off at the top passes.
+  the store (-23.1 ps on top route 9 `final2`, -54.5 ps on route 9 with the
+  round before): the runs over the partitions take about 190 ps each and the
+  store's write-data selects see slow edges. The same round settings on
+  route 8's placement (`final6`) left -91.4 ps, so they are not the whole
+  answer.
+- Flat timing at FF misses hold by 1.9 ps (`shift`: 5.6 ps) on west inputs
+  into the partitions (top route 9 `final2`), which sign-off at the top
+  passes.
 - The top's tree cannot bring its registers and the partitions together at
   both corners: the chain's buffers fall to about half their delay at FF and
   the partitions' insertion to 64%. DR-10 still holds, because the four
