@@ -435,8 +435,35 @@ the global route and on the extracted first route of the repair round
 of the tree that crosses a partition runs about 117 um on M7 with no place
 for a repeater, and at M7's own width the far end of such a run reached
 113 ps of slew at SS (top route 7), so those nets take a non-default rule of
-twice M7's width and spacing. The ring clock's tree is made by the tree
-builder.
+twice M7's width and spacing. The ring clock has a root buffer at its pin
+and a BUFx16f in each band on the way to the middle region, like the core
+spine, and the tree builder makes its tree from the last of them. Left to
+the builder, the ring tree's root sat among the ring registers at the end of
+about 380 um of one net from the pin, with a 175 ps edge at its input (top
+route 8); with the spine the ring tree's worst pin reads 85 ps at SS (top
+route 9).
+
+Repair on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels repair once on their extracted first route, in a session of its
+own (``flow/common/route_repair.tcl``), and route every signal net again.
+The resizer estimates each net it touches by placement, and that estimate
+passes nets that the extraction shows over the slew limit, most of all nets
+with many loads and long wires from weak drivers. So before the repair the
+nets over the limit on the extracted values get buffers: loads split into
+groups of at most 16 and 50 um of half-perimeter with a BUFx4f each, a lone
+driver's wire taken over by a buffer beside it (BUFx4f in the partition,
+BUFx12f at the top, where the runs over the partitions start). Hold cells
+whose loads lie over 40 um away are buffered before and after the hold
+repair, since the hold repair places its cells at the driver. What hold the
+repair leaves on input paths is padded at the endpoints, to 12 ps in the
+partition and 15 ps at the top, with a BUFx4f as the last cell in front of a
+partition pin. A register clock pin over 72 ps at SS has its driver sized up
+once, after the last timing query of the session. The round loads the
+routed database without the stock stages' don't-use list and sets it
+itself; without it the partition's repair had turned 357 hold cells into
+the barred HB4xp67 (``runs/wcs_vrf-clock-tree-1.rst``).
 
 Test
 ----

@@ -233,6 +233,7 @@ Verilator, Icarus Verilog, and for `make model` the Debian package `rumur`.
 | `make finish-vrf` | the partition to GDS: tree, first route, repair on it, second route, fill, final report (variant `final`) |
 | `make abstract-vrf-top` | the partition's LEF and its Liberty view at each corner, each in a session of its own |
 | `make finish-top` | the top to GDS on those views: tree, first route, repair on it, second route, fill, final report (variant `final`) |
+| `make picture-vrf-routed`, `make picture-top-routed` | a picture of each level's routed database (`VRF_FINAL_VARIANT`, `TOP_WORK` and `TOP_FINAL_VARIANT` choose the layout) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level (the partition's beside the top's flow, the top's after both), the kit-update ECO of both levels with their own `signoff run`, the hand-off views of both versions, then the own checks and their self-tests; `SIGNOFF_FLAGS=--record` records the figures |
 | `make scan-shift-vrf`, `make scan-shift-top` | scan shift through every chain of the final netlists |
 | `make scan-inputs-vrf`, `make scan-inputs-top` | every scan input reaches only SI pins of scan flops on `scan_en` (the proof behind the top's `func` exception) |
