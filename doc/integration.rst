@@ -60,6 +60,19 @@ together from a clean checkout. Top routes 7 and 8 were signed off on the
 timing and layout groups only. DRC, LVS, equivalence, the bench and the scan
 checks were not run on them, and their latest figures are the clean run's.
 
+Two later trial layouts of the committed flow change some of these figures.
+Partition variant ``treefinal12`` (clock tree 5's first route through the
+mended repair round) reads SIGNOFF PASS in a whole sign-off run: setup
++12.7 ps, hold +1.2 ps, port registers within 32.5 ps of their mean, mean
+register insertion 354.2 ps at SS (``runs/wcs_vrf-clock-tree-1.rst``). Top
+route 9, variant ``final2``, adds a root and spine for ``ring_clk`` and
+passes the own clock report; its partition I and O registers lie -40.6 to
++20.2 ps from the core mean at SS in flat timing, its top port registers
+within 35.5 ps, and its registers about 800 ps after ``clk`` at SS
+(``runs/wcs_top-route-9.rst``). Route 9 was built on the views of
+``treefinal5``, not ``treefinal12``. The tables below keep the clean run's
+figures until the next clean build.
+
 Pins
 ----
 

@@ -103,7 +103,7 @@ Results
      - about 760
      - 778.9
      - 796.8
-     - not read
+     - 796.4
    * - static IR drop, worst rail
      - 0.76%
      - 0.76%
