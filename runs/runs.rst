@@ -379,3 +379,12 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``wcs_top-route-9.rst``
+   * - wcs_top kit-update ECO on top route 9 ``final2``, on the partition ECO views of ``treefinal9``
+     - ECO stages to GDS, sign-off of timing, layout and frozen groups
+     - -124.4
+     - -6801.0
+     - -13.8 at FF
+     - not read
+     - not run
+     - not read
+     - ``wcs_top-eco-2.rst``

@@ -73,7 +73,10 @@ of the ECO and hand-off folders of both versions with their own check
 `treefinal9` changes 0.96% of the instances, leaves no banned cell, passes
 slack and the frozen items, and misses 8 slew pins and one TT clock pin at
 62.8 ps with the raised capacitance (`runs/wcs_vrf-eco-2.rst`). The top's
-ECO has only run on top route 6 (`runs/wcs_top-eco-1.rst`).
+ECO on top route 9 `final2`, on those partition ECO views, changes 4.10% of
+the instances, leaves no banned cell and moves no macro or port; with the
+raised capacitance setup falls to -124.4 ps on the drain data, hold to
+-13.8 ps at FF, and 17 slew pins miss (`runs/wcs_top-eco-2.rst`).
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
@@ -123,7 +126,8 @@ for the register comparison with the RTL.
 | clock-path slew in the SDC, top | 100 ps | passes at every mode and corner: core tree 80.5 ps, ring tree 85.0 ps at SS (route 7: 4 pins over, 113.2 ps; route 8: ring root 175.0 ps) | `make clock-report-top`, top route 9 `final2` |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 0.96% (263 of 27,313) on `treefinal9`; 1.75% on route 4 | `make eco-vrf-views eco-check` on `treefinal9`, `runs/wcs_vrf-eco-2.rst` |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left, 4.24% (1,391 of 32,834), no macro, partition or port moved | `make eco-top eco-top-check` on top route 6, `runs/wcs_top-eco-1.rst` |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left, 4.10% (1,444 of 35,185), no macro, partition or port moved | `make eco-top-route eco-top-check` on top route 9 `final2` with the ECO views of `treefinal9`, `runs/wcs_top-eco-2.rst` |
+| top ECO timing with the updated rules, sign-off | 0 | setup -124.4 ps (397 endpoints), hold -13.8 ps at FF, 17 slew pins; `clocks` and frozen items pass | `runs/wcs_top-eco-2.rst` |
 | partition ECO timing with the updated rules, sign-off | 0 | on `treefinal9`: setup +17.9 ps, hold +2.6 ps, 8 slew pins, one TT clock pin at 62.8 ps | `runs/wcs_vrf-eco-2.rst` |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck` |
 
@@ -172,8 +176,8 @@ for the register comparison with the RTL.
   the repair round's last timing query.
 - Both ECOs take up every signal wire and route again. The partition's ECO
   on `treefinal9` misses 8 slew pins and one TT clock pin with the raised
-  capacitance; the top's ECO ran only on top route 6, and its equivalence is
-  not proved. `make signoff` runs both, but has not yet been run whole with
+  capacitance; the top's ECO on route 9 `final2` misses setup by 124.4 ps,
+  hold by 13.8 ps and 17 slew pins, and its equivalence is not proved. `make signoff` runs both, but has not yet been run whole with
   them.
 - The top's IR figures rest on the partition's supply straps being given in
   pieces in its abstract (`doc/plan.rst`, Power).
