@@ -156,3 +156,12 @@ paths alone; the runs over the partitions stay the long part of them.
 Not run on these layouts: DRC, LVS, equivalence, the bench, the scan checks
 and the rest of sign-off; no top layout has yet been built on the views of
 partition variant ``treefinal12``.
+
+A top run on the views of partition ``treefinal12`` (``build/wcs_top10``,
+route 8's placement from the tree stage, the round of commit 598ed0f)
+stopped in the repair round: the endpoint pad measured its first cell on a
+partition scan input, which has no setup check in ``func`` and reads an
+infinite setup slack, and the difference of two infinities stopped the
+script. The pad now measures its cells on pins with a setup check only
+(checked on that first route with placement estimates, where the pad ran
+through); the run was not repeated in this stage.

@@ -88,9 +88,12 @@ foreach endpoint $endpoints {
       -buffer_name hold_pad -net_name hold_pad_net
     incr count
     incr cells
-    if {![dict exists $measured $cell]} {
+    # A pin with no setup check (a scan input in func) reads INF, and INF
+    # less INF stops expr, so a cell is measured on a pin that has one.
+    set after [get_property $pin slack_max]
+    if {![dict exists $measured $cell] && $setup < 1e20 && $after < 1e20} {
       set gain [expr {[get_property $pin slack_min] - $hold}]
-      set cost [expr {$setup - [get_property $pin slack_max]}]
+      set cost [expr {$setup - $after}]
       dict set measured $cell [list $gain $cost]
       puts [format "hold_pad: one %s gains %.1f ps of hold and costs %.1f ps of setup" $cell $gain $cost]
     }
@@ -114,7 +117,7 @@ foreach endpoint $endpoints {
         -buffer_name hold_pad_drive -net_name hold_pad_drive_net
       incr cells
       incr block_cells
-      if {![dict exists $block_cost cost]} {
+      if {![dict exists $block_cost cost] && $setup < 1e20 && [get_property $pin slack_max] < 1e20} {
         dict set block_cost cost [expr {$setup - [get_property $pin slack_max]}]
         puts [format "hold_pad: one %s in front of a partition pin gains %.1f ps of hold and costs %.1f ps of setup" \
           $block_cell [expr {[get_property $pin slack_min] - $hold}] [dict get $block_cost cost]]
