@@ -159,9 +159,47 @@ partition variant ``treefinal12``.
 
 A top run on the views of partition ``treefinal12`` (``build/wcs_top10``,
 route 8's placement from the tree stage, the round of commit 598ed0f)
-stopped in the repair round: the endpoint pad measured its first cell on a
-partition scan input, which has no setup check in ``func`` and reads an
-infinite setup slack, and the difference of two infinities stopped the
-script. The pad now measures its cells on pins with a setup check only
-(checked on that first route with placement estimates, where the pad ran
-through); the run was not repeated in this stage.
+stopped in the repair round at first: the endpoint pad measured its first
+cell on a partition scan input, which has no setup check in ``func`` and
+reads an infinite setup slack, and the difference of two infinities stopped
+the script. The pad now measures its cells on pins with a setup check only
+(commit 3dae33d), and the round was run again from the same first route.
+Sign-off (``build/signoff/wcs_top10``), the own clock report
+(``build/checks-top10``) and flat timing with ``treefinal12``'s netlist and
+SPEF (``build/wcs_top10/flat``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 9 ``final2`` on ``treefinal5``
+     - ``wcs_top10`` on ``treefinal12``
+   * - setup WNS at SS (ps)
+     - -23.1 (20 endpoints)
+     - -77.0 (32 endpoints, drain data from ``u_vrf0``)
+   * - hold WNS (ps)
+     - +1.1 at FF
+     - -1.2 at FF (1 endpoint, ``swap_cmd_simd[1]``)
+   * - pins over the slew limit, SS / TT / FF
+     - 4 / 2 / 2
+     - 10 / 7 / 44
+   * - ``clocks`` group, IR
+     - pass, 0.77%
+     - pass, pass
+   * - own clock report
+     - passes (core 80.5, ring 85.0 ps)
+     - passes (core 80.3, ring 87.9 ps)
+   * - flat slow ``func`` setup / fast ``func`` and ``shift`` hold (ps)
+     - -27.3 / -1.9 and -5.6
+     - -80.6 / -1.2 and -2.7
+   * - DR-10 at SS / FF (ps)
+     - -40.6..+20.2 / -24.1..+17.1
+     - -41.2..+20.7 / -22.9..+16.9
+
+The same placement, tree script and round give -23.1 ps on one first route
+and -77.0 ps on the next, and route 8's first route gave -70.6 and -91.4 ps:
+the drain paths' setup moves by some 70 ps with the route over the
+partitions, which is where their time goes. Of the 44 FF slew pins of
+``wcs_top10``, 37 are scan-enable pins of the fill engines just over the
+limit (up to 326 ps) that read under it at SS; scan-enable pins that miss at
+FF and not at SS were seen on route 7 too, and are not understood.

@@ -145,9 +145,10 @@ for the register comparison with the RTL.
 - The top's setup misses on the drain data from the outer partitions into
   the store (-23.1 ps on top route 9 `final2`, -54.5 ps on route 9 with the
   round before): the runs over the partitions take about 190 ps each and the
-  store's write-data selects see slow edges. The same round settings on
-  route 8's placement (`final6`) left -91.4 ps, so they are not the whole
-  answer.
+  store's write-data selects see slow edges. The same placement, tree script
+  and round gave -77.0 ps on the next first route (`build/wcs_top10`, on the
+  views of `treefinal12`) and -70.6 and -91.4 ps on route 8's, so the drain
+  setup moves by some 70 ps with the route over the partitions.
 - Flat timing at FF misses hold by 1.9 ps (`shift`: 5.6 ps) on west inputs
   into the partitions (top route 9 `final2`), which sign-off at the top
   passes.
