@@ -14,7 +14,10 @@ FLAT_PARTITIONS ?= u_vrf0 u_vrf1 u_vrf2 u_vrf3
 FLAT_VRF_CLOCK ?= clk
 FLAT_PATHS ?= 20
 FLAT_MIN_ANNOTATED ?= 99.9
-FLAT_FAIL_ON_SLACK ?= 0
+# The check fails on negative slack, and on a partition port register further
+# from the mean clock arrival than review finding DR-10 allows
+FLAT_FAIL_ON_SLACK ?= 1
+FLAT_PORT_OFFSET_LIMIT ?= 45.45
 
 # Sessions and threads
 # Each corner and mode is a session of its own, and the sessions share
@@ -94,6 +97,7 @@ flat-session-%:
 	  FLAT_TOP_SPEF=$(if $(filter 1,$(FLAT_NO_TOP_SPEF)),none,$(FLAT_TOP_SPEF_$(flat_corner))) \
 	  FLAT_VRF_SPEF=$(FLAT_VRF_SPEF_$(flat_corner)) FLAT_PARTITIONS='$(FLAT_PARTITIONS)' FLAT_VRF_CLOCK=$(FLAT_VRF_CLOCK) \
 	  FLAT_PATHS=$(FLAT_PATHS) FLAT_MIN_ANNOTATED=$(FLAT_MIN_ANNOTATED) FLAT_FAIL_ON_SLACK=$(FLAT_FAIL_ON_SLACK) \
+	  FLAT_PORT_OFFSET_LIMIT=$(FLAT_PORT_OFFSET_LIMIT) \
 	  timeout $(FLAT_TIMEOUT) $(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) \
 	  -exit $(FLAT_SCRIPT) > $(FLAT_DIR)/$*/sta.log 2>&1; \
 	status=$$?; \
@@ -133,7 +137,7 @@ flat-timing: $(if $(filter place,$(FLAT_SOURCE)),$(FLAT_PLACE_NETLIST))
 # as sessions of the slow corner in func mode.
 FLAT_SELFTEST = $(FLAT_DIR)/selftest
 FLAT_CASES = missing_spef no_partition partitions sparse_spef no_clock core_clock_only constant_ports tight_clock \
-             timeout no_result partition_clock
+             timeout no_result partition_clock port_offset
 FLAT_CASE_DIR = $(CURDIR)/tests/cases
 
 flat_case_missing_spef = FLAT_VRF_SPEF_slow=$(FLAT_SELFTEST)/absent.spef
@@ -158,6 +162,8 @@ flat_case_no_result = FLAT_SCRIPT=$(FLAT_CASE_DIR)/flat_no_result.tcl
 flat_fails_no_result = FLAT FAIL: the session ended without a result
 flat_case_partition_clock = FLAT_VRF_CLOCK=core_clk
 flat_fails_partition_clock = FLAT FAIL: no clock pin inside u_vrf0 on its core_clk port
+flat_case_port_offset = FLAT_PORT_OFFSET_LIMIT=0.1 FLAT_FAIL_ON_SLACK=0
+flat_fails_port_offset = FLAT FAIL: port register offset beyond 0.1 ps
 
 flat-case-%:
 	! $(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \

@@ -44,6 +44,9 @@ set partitions [lsort [setting FLAT_PARTITIONS]]
 set path_count [setting FLAT_PATHS]
 set min_annotated [setting FLAT_MIN_ANNOTATED]
 set fail_on_slack [setting FLAT_FAIL_ON_SLACK]
+# Review finding DR-10: the partitions' I and O registers within this many ps
+# of the mean clock arrival of all core registers (0 leaves it a figure only)
+set offset_limit [setting FLAT_PORT_OFFSET_LIMIT]
 switch -- $corner {
   slow { set checks {setup hold} }
   fast { set checks {hold} }
@@ -341,6 +344,16 @@ puts "FLAT FIGURES: $figures"
 if {$top_spef eq "none"} { puts "FLAT WARNING: no parasitics for the top in $corner $mode, so its figures do not hold for the routed top" }
 if {[dict size $unclocked]} {
   fail "[tcl::mathop::+ {*}[dict values $unclocked]] registers have no clock on their active edge in $corner $mode, see $out/unclocked_registers.rpt"
+}
+set far {}
+if {$offset_limit > 0} {
+  foreach offset $offsets {
+    if {abs($offset) > $offset_limit} { lappend far [format %+.1f $offset] }
+  }
+}
+if {[llength $far]} {
+  puts "FLAT FAIL: port register offset beyond $offset_limit ps from the mean in $corner $mode ([join $far {, }])"
+  exit 2
 }
 if {[llength $negative] && $fail_on_slack} {
   puts "FLAT FAIL: negative slack in $corner $mode ([join $negative {, }])"
