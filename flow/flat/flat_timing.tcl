@@ -220,6 +220,60 @@ foreach check $checks {
   }
 }
 
+# Structures that the specification names as the timing risk
+# The kit update's review shows its timing on these: the bank-to-operand
+# crossbar (the partition's register-bank SRAMs into its operand registers),
+# the request's fanout from the issue registers to the bank channels and their
+# eight SRAMs, and the top's swap
+# crossbars (the partitions into the store SRAMs, and the store SRAMs into
+# the fill engines' registers on their way to the partitions). Each group's worst path at this corner is reported; a group
+# with no timed path fails the run.
+set bank_srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *]
+set store_srams [get_cells -filter "ref_name == fakeram7_256x256" *]
+if {![llength $bank_srams] || ![llength $store_srams]} { fail "no bank or store SRAM found" }
+proc sram_inputs {cells names} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      foreach name $names { if {[string match $name [get_property $pin name]]} { lappend pins $pin; break } }
+    }
+  }
+  return $pins
+}
+set operand_registers {}
+set issue_registers {}
+set channel_registers {}
+set partition_registers {}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[level $name] eq "top"} continue
+  lappend partition_registers $cell
+  if {[string match */u_operand_out.* $name]} { lappend operand_registers $cell }
+  if {[string match */u_issue.* $name]} { lappend issue_registers $cell }
+  if {[string match */g_channel*.u_channel.* $name]} { lappend channel_registers $cell }
+}
+if {![llength $operand_registers] || ![llength $issue_registers] || ![llength $channel_registers]} {
+  fail "no operand, issue or bank channel register found in the partitions"
+}
+set groups [list \
+  "operand crossbar" [list -from $bank_srams -to $operand_registers] \
+  "request fanout" [list -from $issue_registers -to [concat $channel_registers [sram_inputs $bank_srams {addr_in* ce_in we_in}]]] \
+  "drain crossbar" [list -from $partition_registers -to [sram_inputs $store_srams {wd_in* ce_in we_in}]] \
+  "fill crossbar" [list -from $store_srams]]
+set group_rows {}
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  foreach {group arguments} $groups {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$arguments]
+    if {![llength $ends]} { fail "no $check path in the $group in $corner $mode" }
+    set path_end [lindex $ends 0]
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    set end [get_full_name [[$path_end path] pin]]
+    lappend group_rows [format "%-6s %-17s %9.1f  %s -> %s" $check $group [sta::time_sta_ui [$path_end slack]] $start $end]
+    append figures [format " %s_%s %.1f" [string map {" " _} $group] $check [sta::time_sta_ui [$path_end slack]]]
+  }
+}
+
 # Clock arrival at every register
 set arrivals [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
@@ -320,6 +374,10 @@ puts $file "Slack (ps)"
 puts $file [format "%-6s %10s %12s %9s" check WNS TNS violating]
 puts $file [join $slack_rows \n]
 puts $file [join $worst_rows \n]
+puts $file ""
+puts $file "Worst path of each structure that the specification names as the timing risk (ps)"
+puts $file [format "%-6s %-17s %9s  %s" check structure slack "startpoint -> endpoint"]
+puts $file [join $group_rows \n]
 puts $file ""
 puts $file "Partition port registers: clock arrival, and its offset from the mean of all $register_count core_clk registers ([format %.1f $mean] ps)"
 puts $file [format "%-8s %-5s %9s %8s %8s %8s %9s %9s" level group registers min max mean "min off" "max off"]

@@ -9,3 +9,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M8 1.0
+
+# M7 over the partitions
+# TOP_M7_ADJUSTMENT, where set, replaces M7's share. At 0.25 (and at 0.10) the
+# global route of top route 10's tree stage led 42 of the nets that cross a
+# partition around its east or west edge on M2 to M5 instead of straight over
+# it on M7, drain data from u_vrf0 and u_vrf3 among them (194 um of M2 and M3
+# where 120 um of M7 would do); at 0 it led 7. M7 carries at most 35 wires in
+# any 10 um over a partition, of about 137 free tracks there.
+if {[info exists ::env(TOP_M7_ADJUSTMENT)] && $::env(TOP_M7_ADJUSTMENT) ne ""} {
+  set_global_routing_layer_adjustment M7 $::env(TOP_M7_ADJUSTMENT)
+}
