@@ -388,3 +388,12 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``wcs_top-eco-2.rst``
+   * - wcs_top route 10: the top on ``treefinal12``'s views from the tree stage with M7 whole for the global route (``build/wcs_top11``)
+     - global route to GDS, sign-off of timing and layout groups, flat timing
+     - -16.5
+     - -23.9
+     - +7.4 at FF
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-route-10.rst``

@@ -102,6 +102,10 @@ export TOP_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+# M7's share for the global route over the partitions (route_layers.tcl): at
+# the 0.25 of the other layers, 42 crossing nets went round a partition's edge
+# on M2 to M5 (runs/wcs_top-route-10.rst)
+export TOP_M7_ADJUSTMENT ?= 0
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers_done.tcl
 
 # Finish
