@@ -155,3 +155,66 @@ shows the fix. Rows R2-1 to R2-5 come from a second review of the plan.
        value of all ones and survive a ring reset; a fill command on a
        disabled SIMD is dropped whole with reason 3.
      - ``ring_regs``, ``ring_reset``
+
+Kit-update ECO review
+---------------------
+
+The requirements name the paths that the kit update threatens: each
+partition's 768 operand bits from the bank SRAMs through the bank-to-operand
+crossbar, the top's two 256-bit swap crossbars that join every partition to
+every store bank, and the request fanout to the eight bank SRAMs; the update's
+10% more wire capacitance and its banned XOR, XNOR, majority and adder cells
+land on them. Flat timing (``make flat-timing``, and ``make flat-timing-eco``
+on the ECO) reports the worst path of each of these structures at each corner
+and mode: the operand crossbar from the bank SRAMs into the operand
+registers, the request fanout from the issue registers into the bank
+channels' registers and the bank SRAMs' address, enable and write pins, the
+drain crossbar from the partitions into the store SRAMs' inputs, and the fill
+crossbar from the store SRAMs. The table gives them for release 1.0
+(``runs/clean-pass-3.rst``), the frozen design with the installed kit and its
+ECO with the updated kit, both levels' netlists and SPEF, read with the
+flat-timing script of commit 740d862 on that run's results (output in
+``build/review/flat-frozen`` and ``build/review/flat-eco``); setup at SS and
+hold at FF, in ``func``, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - frozen setup
+     - ECO setup
+     - frozen hold
+     - ECO hold
+   * - bank-to-operand crossbar
+     - +101.3
+     - +62.6
+     - +169.5
+     - +169.7
+   * - request fanout to the bank channels and SRAMs
+     - +25.6
+     - -7.4
+     - +9.5
+     - +9.3
+   * - drain crossbar (partitions into the store)
+     - -38.0
+     - -140.4
+     - +48.7
+     - +58.9
+   * - fill crossbar (store out to the fill engines)
+     - +110.1
+     - +112.9
+     - +200.6
+     - +201.3
+
+The update costs the operand crossbar 38.7 ps and leaves it 62.6 ps of
+setup. The request fanout loses 33.0 ps and misses by 7.4 ps, on the write
+path from ``u_issue.wb_valid_q`` into a bank channel's write-data register:
+the partition's ECO replaced 61 banned cells in place and its repair did not
+recover those 7.4 ps (``wcs_vrf-eco`` sign-off: 2 endpoints). The drain
+crossbar, which already missed by 38.0 ps in the frozen top because its
+crossing nets run round the partitions on M2 to M5
+(``runs/wcs_top-route-10.rst``), loses a further 102.4 ps with the 10% of
+wire capacitance. Whether the ECO's route sent those nets round the
+partitions again, and which share of the loss falls on the top's 448
+replaced cells, was not measured.
+The fill crossbar keeps its margin. Hold holds on all four at FF.

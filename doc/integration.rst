@@ -10,11 +10,15 @@ the eight store macros, the swap controller, the crossbars and the ring stop.
 Signal wires use M2 to M7, M7 also carries supply straps, and M8 and M9 form
 the supply mesh, so the parent should plan no routes over the block.
 
-The block is not signed off. The latest build from a clean checkout read
-SIGNOFF OPEN for the partition and SIGNOFF FAIL for the top, because the
-top's pending list still held a row for its ``clocks`` check, which no longer
-missed (the row has since been removed). The open misses are listed at the
-end. Every figure below comes from one of these runs and names it.
+Release 1.0 (commit cf6386c, Flinders-WCS release 1.0) is built by one
+``make signoff`` from a clean checkout, the release run. In it the partition
+reads SIGNOFF PASS; the top reads SIGNOFF OPEN on setup (-34.4 ps on the
+drain data into the store) and slew (5 pins at SS), and both kit-update
+ECOs miss some items (``wcs_vrf-eco`` FAIL on -7.4 ps of setup, ``wcs_top-eco``
+-137.1 ps). The integrator receives the hand-off folders of that run
+(``make handoff``, ``make handoff-eco``); the top's and the ECOs' are not
+signed off. The open misses are listed at the end. Every figure below comes
+from one of these runs and names it.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +26,11 @@ end. Every figure below comes from one of these runs and names it.
    * - run
      - record
      - command and folder
+   * - release run
+     - make signoff from a clean checkout, third run: release 1.0
+     - ``make signoff SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=6`` on a fresh
+       clone of commit cf6386c (the partition came out as variant
+       ``treefinal12``)
    * - clean run
      - make signoff from a clean checkout, second run
      - ``make signoff SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=8`` on a fresh
@@ -51,27 +60,27 @@ end. Every figure below comes from one of these runs and names it.
      - ``make scan-shift-top`` and ``make scan-inputs-top`` on top route 4,
        writing into ``build/scanlock``
 
-The clean run is what a clean build of the flow gives. Top route 7 is the
-latest top layout, built on the views of clock tree 5 (variant
-``treefinal5``) with the endpoint hold pad that came after d81c058. The
-commits after d81c058 (the endpoint hold pad, the hub drivers and wide M7 of
-the top's tree, the trims on the extracted route) have not been built
-together from a clean checkout. Top routes 7 and 8 were signed off on the
-timing and layout groups only. DRC, LVS, equivalence, the bench and the scan
-checks were not run on them, and their latest figures are the clean run's.
+The tables below were written from the clean run of d81c058 and top routes
+7 to 9, and they name those runs. The release run changes these figures for
+the integrator:
 
-Two later trial layouts of the committed flow change some of these figures.
-Partition variant ``treefinal12`` (clock tree 5's first route through the
-mended repair round) reads SIGNOFF PASS in a whole sign-off run: setup
-+12.7 ps, hold +1.2 ps, port registers within 32.5 ps of their mean, mean
-register insertion 354.2 ps at SS (``runs/wcs_vrf-clock-tree-1.rst``). Top
-route 9, variant ``final2``, adds a root and spine for ``ring_clk`` and
-passes the own clock report; its partition I and O registers lie -40.6 to
-+20.2 ps from the core mean at SS in flat timing, its top port registers
-within 35.5 ps, and its registers about 800 ps after ``clk`` at SS
-(``runs/wcs_top-route-9.rst``). Route 9 was built on the views of
-``treefinal5``, not ``treefinal12``. The tables below keep the clean run's
-figures until the next clean build.
+- the partition's insertion: its registers 380.8 ps behind ``clk`` at SS
+  with the late derate and 233.3 ps at FF, port registers within 32.5 ps of
+  their mean at SS (own clock report and sign-off, release run);
+- the top: the four partition clock pins 402.9 to 422.2 ps behind ``clk`` at
+  SS, the store SRAMs 789.9 ps, the top's port registers within 14.5 ps of
+  their mean (release run);
+- DR-10 in flat timing: the partitions' I and O registers -42.0 to +21.1 ps
+  from the core mean at SS and -20.6 to +15.2 ps at FF (release run);
+- IR drop: partition 0.89%, top 0.78% of the supply, worst rail (release
+  run);
+- hold passes at every corner at both levels and in flat timing in ``func``
+  and ``shift`` (release run).
+
+Top route 10 (``runs/wcs_top-route-10.rst``), built after the release with
+M7 whole for the global route over the partitions, is the best top layout:
+setup -16.5 ps, no slew pin over, hold +7.4 ps. It is a trial, not a clean
+run.
 
 Pins
 ----
@@ -431,76 +440,59 @@ Open items
    * - item
      - figure and run
    * - top setup
-     - -28.9 ps at SS on 18 endpoints, drain data from ``u_vrf3`` into the
-       store (clean run), and -29.9 ps on 22 endpoints from ``u_vrf0``
-       (top route 7), the longest swap-bus runs
-   * - top hold
-     - -17.0 ps at FF on 244 west inputs (clean run, before the endpoint hold
-       pad), and +3.4 ps worst over SS, TT and FF with the pad (top route 7)
+     - -34.4 ps at SS on 19 endpoints, drain data from ``u_vrf0`` and
+       ``u_vrf3`` into the store (release run); the global route sent those
+       nets round the partitions on M2 to M5. Top route 10, with M7 whole for
+       the global route: -16.5 ps, on a west input through two hold cells
    * - top slew
-     - 43 pins over 320 ps at SS, worst 386.5 ps (clean run). On top route 7,
-       64 partition inputs behind a BUFx2 hold pad at up to 224.2 ps against
-       the view's 147.7 ps, and scan enable pins at up to 380.5 ps at FF,
-       423 ps on top route 8, for a reason not yet understood
-   * - top clock-path slew
-     - 4 core tree pins over 100 ps at SS, worst 116.5 ps (clean run) and
-       113.2 ps (top route 7). With wide M7 and hub drivers they read 82.2 ps
-       worst, but the ring tree's root net reached 174.7 ps (top route 8)
+     - 5, 4 and 4 pins over 320 ps at SS, TT and FF, worst 359.8 ps (release
+       run), on the same nets; none on top route 10
    * - top insertion delay
-     - about 760 ps at SS against a target of about 450 ps (top route 7)
+     - store SRAMs 789.9 ps behind ``clk`` at SS against a target of about
+       450 ps (release run)
    * - top tree across corners
      - the chain's buffers and the partitions' insertion scale differently,
        so the partitions sit about 10 ps early at SS and 28 ps late at FF
        against the top's registers (top route 7)
-   * - registers beyond the partitions
-     - the swap command and phase registers read 89 to 228 ps late on the
-       extracted first route (top routes 7 and 8, clean run). The flow now
-       sets their trims again there without moving their feed, which has
-       not been built yet
-   * - partition setup
-     - -22.0 ps at SS on 7 endpoints, ``sw_in_data`` into the swap-in
-       entries (clean run)
-   * - partition hold
-     - -12.0 ps at SS on 3 and -4.6 ps at FF on 17 endpoints, west inputs
-       into the I registers (clean run)
-   * - partition slew
-     - 5 pins over 320 ps at SS, worst 367.7 ps (clean run)
+   * - flat timing
+     - slow ``func`` setup -38.0 ps on the drain paths (release run); hold
+       passes in ``func`` and ``shift`` at both corners
    * - partition clocks
-     - one register clock pin at 61.4 ps at TT against 60 ps, and a mean
-       insertion of 354.4 ps against about 250 ps (clean run)
+     - mean insertion of 380.8 ps at SS with the late derate against about
+       250 ps (release run)
+   * - kit update, partition
+     - setup -7.4 ps on the request fanout into a bank channel's write-data
+       register, 5 slew pins at SS, one TT clock pin at 62.2 ps (release run)
+   * - kit update, top
+     - setup -137.1 ps on the drain paths, 23, 11 and 9 slew pins; flat
+       timing of the ECO: hold -3.9 ps at FF on three ``issue_reg1`` inputs
+       (release run)
    * - repair on the routed database
      - its estimate was about 29 ps optimistic on the swap-in paths and let
        25 slews through, so it repairs with a 10 ps setup and a 15% slew
        margin (partition clock tree 5)
-   * - kit update
-     - the partition's ECO ran on partition route 4 and the top's on top
-       route 6, neither on the closing databases, and ``make signoff`` does
-       not run them. The top has not been built on the partition ECO's
-       views, and the equivalence of the top's ECO is not proved (wcs_vrf
-       ECO 1, wcs_top ECO 1)
    * - tree balance on the global route
      - moves buffers only, because a cell changed on an incrementally routed
        design stops the resizer with EST-0104 (wcs_vrf clock tree 1)
    * - scan joins
-     - measured on top route 4 only, and the clean run's record gives no
-       flat timing in ``shift``
+     - flat timing in ``shift`` passes hold at both corners (release run)
    * - SRAM timing
      - typical-only Liberty derated by 10%, so every SRAM path is an estimate
    * - top IR
      - rests on the partition's strap pieces in the abstract
    * - DRC
      - the top's DRC covers 456 of 2,280 windows, as the command chooses
-       (clean run)
+       (release run)
    * - partition global route
      - clean only with the M6 pin-access reserve cut to 10% (wcs_vrf route
        1)
    * - top size
-     - 27,156 logic cells of the top's own against about 18,000 estimated
-       (``make check-targets-top`` on top route 4, and Flinders-WCS plan,
-       section Size)
+     - 35,299 logic cells of the top's own against about 18,000 estimated
+       (``make check-targets-top``, release run; top route 4: 27,156; and
+       Flinders-WCS plan, section Size)
    * - overlapped fill, one-bank traffic
      - 169 to 172 cycles with no bound (bench ``swap_load``, commit 701463e)
    * - surviving mutants
      - partition mutants 97, 12 and 107 and top mutant 105 survive, each
-       shown unreachable from the ports. The clean run's top caught 30 of 30
-       and 19 of 20
+       shown unreachable from the ports. The release run's top caught 30 of
+       30 and 19 of 20, its partition 29 of 30 and 18 of 20

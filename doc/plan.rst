@@ -668,3 +668,9 @@ length rises by 10% in the layer RC and the extraction rules. The ECO maps
 each banned cell to allowed gates in place, repairs timing with the new
 capacitance and routes incrementally, changing at most 5% of instances and
 moving no macro or port.
+
+The ECO's review, the timing of the structures that the requirements name
+as the update's risk (the bank-to-operand crossbar, the request fanout to
+the bank SRAMs, the swap crossbars) before and after the update, is in the
+design review (section Kit-update ECO review), taken from flat timing of
+release 1.0's frozen and ECO databases.

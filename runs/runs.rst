@@ -397,3 +397,12 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``wcs_top-route-10.rst``
+   * - release 1.0: clean ``make signoff`` of commit cf6386c (both levels from RTL, both ECOs, hand-off, sign-off of all four, own checks)
+     - GDS, ECO GDS and hand-off of both levels, whole sign-off
+     - partition +12.7, top -34.4, ECOs -7.4 and -137.1
+     - top -303.1
+     - passes at every corner (frozen, both levels)
+     - 0
+     - pass (top on 456 of 2,280 windows)
+     - not read
+     - ``clean-pass-3.rst``

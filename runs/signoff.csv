@@ -3,35 +3,70 @@ wcs_top,bench_read_latency,5
 wcs_top,bench_swap_cycles,141
 wcs_top,bench_swap_cycles_one_bank,138
 wcs_top,bench_swap_cycles_two_in_10,171
-wcs_top,cell_area_um2,3997.63
+wcs_top,cell_area_um2,4179.75
 wcs_top,core_area_um2,216467
 wcs_top,die_area_um2,218718
 wcs_top,excepted_endpoints,1109
 wcs_top,exceptions,19
-wcs_top,hold_slack_ns,-0.016984
+wcs_top,hold_slack_ns,0.007589
 wcs_top,max_delays_ns,10.909
 wcs_top,period_ns,0.909
-wcs_top,power_mw,329.882
-wcs_top,setup_slack_ns,-0.02891
+wcs_top,power_mw,330.395
+wcs_top,setup_slack_ns,-0.034394
 wcs_top,synth_cells,16269
-wcs_top,timed_endpoints,24261
-wcs_top,wire_length_um,990148
+wcs_top,timed_endpoints,24295
+wcs_top,wire_length_um,998090
+wcs_top-eco,bench_read_latency,5
+wcs_top-eco,bench_swap_cycles,141
+wcs_top-eco,bench_swap_cycles_one_bank,138
+wcs_top-eco,bench_swap_cycles_two_in_10,171
+wcs_top-eco,cell_area_um2,4180.92
+wcs_top-eco,core_area_um2,216467
+wcs_top-eco,die_area_um2,218718
+wcs_top-eco,eco_changed_pct,3.82228
+wcs_top-eco,excepted_endpoints,1109
+wcs_top-eco,exceptions,19
+wcs_top-eco,hold_slack_ns,0.001916
+wcs_top-eco,max_delays_ns,10.909
+wcs_top-eco,period_ns,0.909
+wcs_top-eco,power_mw,334.178
+wcs_top-eco,setup_slack_ns,-0.137081
+wcs_top-eco,synth_cells,16269
+wcs_top-eco,timed_endpoints,24295
+wcs_top-eco,wire_length_um,1.00223e+06
 wcs_vrf,bench_read_latency,5
 wcs_vrf,bench_swap_cycles,141
 wcs_vrf,bench_swap_cycles_one_bank,138
 wcs_vrf,bench_swap_cycles_two_in_10,171
-wcs_vrf,cell_area_um2,4840.71
+wcs_vrf,cell_area_um2,4851.31
 wcs_vrf,core_area_um2,29012.7
 wcs_vrf,die_area_um2,30041.4
 wcs_vrf,excepted_endpoints,0
 wcs_vrf,exceptions,2
-wcs_vrf,hold_slack_ns,-0.011985
+wcs_vrf,hold_slack_ns,0.001172
 wcs_vrf,period_ns,0.909
-wcs_vrf,power_mw,61.8721
-wcs_vrf,setup_slack_ns,-0.022044
+wcs_vrf,power_mw,61.8981
+wcs_vrf,setup_slack_ns,0.012658
 wcs_vrf,synth_cells,19562
 wcs_vrf,timed_endpoints,35410
-wcs_vrf,wire_length_um,503306
+wcs_vrf,wire_length_um,502381
+wcs_vrf-eco,bench_read_latency,5
+wcs_vrf-eco,bench_swap_cycles,141
+wcs_vrf-eco,bench_swap_cycles_one_bank,138
+wcs_vrf-eco,bench_swap_cycles_two_in_10,171
+wcs_vrf-eco,cell_area_um2,4858.96
+wcs_vrf-eco,core_area_um2,29012.7
+wcs_vrf-eco,die_area_um2,30041.4
+wcs_vrf-eco,eco_changed_pct,0.954706
+wcs_vrf-eco,excepted_endpoints,0
+wcs_vrf-eco,exceptions,2
+wcs_vrf-eco,hold_slack_ns,0.002299
+wcs_vrf-eco,period_ns,0.909
+wcs_vrf-eco,power_mw,62.51
+wcs_vrf-eco,setup_slack_ns,-0.007414
+wcs_vrf-eco,synth_cells,19562
+wcs_vrf-eco,timed_endpoints,35410
+wcs_vrf-eco,wire_length_um,502246
 wcs_vrf_tf12,bench_read_latency,5
 wcs_vrf_tf12,bench_swap_cycles,141
 wcs_vrf_tf12,bench_swap_cycles_one_bank,138

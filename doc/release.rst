@@ -1,0 +1,154 @@
+Flinders-WCS release 1.0
+========================
+
+Release 1.0 is commit cf6386c: the frozen design of both levels, the
+kit-update ECO of both levels, and the hand-off views of both versions, all
+built by one ``make signoff`` from a fresh clone of that commit::
+
+  git clone <repository> clean-1.0 && cd clean-1.0
+  make signoff SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=6
+
+The run, its figures and its folders are recorded in
+``runs/clean-pass-3.rst``; the sign-off rows that ``--record`` wrote are in
+``runs/signoff.csv`` (names ``wcs_vrf``, ``wcs_top``, ``wcs_vrf-eco``,
+``wcs_top-eco``). The partition's route stages ran on 6 threads
+(``VRF_ROUTE_THREADS``, default 10); the routes repeat exactly at a fixed
+thread count.
+
+**Only the partition's frozen design is signed off.** The top misses setup
+and the slew limit, and both ECOs miss some of their sign-off items, as
+listed below. The release goes on from the routed databases of this run,
+which are the best built from a clean checkout; those of the top and of both
+ECOs are not signed off.
+
+Sign-off of the release run
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - open or failed items
+   * - ``wcs_vrf``
+     - SIGNOFF PASS, 28 checks pass
+     - none
+   * - ``wcs_top``
+     - SIGNOFF OPEN, 27 checks pass
+     - ``slack``: setup -34.4 ps at SS on 19 drain endpoints (hold passes
+       at every corner); ``electrical``: 5, 4 and 4 pins over the slew limit
+       at SS, TT and FF, worst 359.8 ps
+   * - ``wcs_vrf-eco``
+     - SIGNOFF FAIL, 26 checks pass
+     - ``slack`` (failed, no pending row): setup -7.4 ps at SS on 2
+       endpoints; ``electrical``: 5 slew pins at SS, worst 332.6 ps;
+       ``clocks``: one register clock pin at 62.2 ps at TT
+   * - ``wcs_top-eco``
+     - SIGNOFF FAIL, 27 checks pass
+     - ``levels`` (failed): the partition ECO below it reads FAIL;
+       ``slack``: setup -137.1 ps at SS on 288 endpoints (hold passes at
+       every corner); ``electrical``: 23, 11 and 9 slew pins at SS, TT and
+       FF, worst 645.2 ps
+
+Own checks of the release run
+-----------------------------
+
+Every own check and every self-test ran. They passed, except flat timing
+of both versions, which stands open under its rows in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``xcheck`` and the self-tests of every own check
+     - pass
+   * - ``scan-shift-vrf``, ``scan-shift-top``
+     - pass: 8 of 8 and 37 of 37 chains
+   * - ``scan-inputs-vrf``, ``scan-inputs-top``
+     - pass
+   * - ``check-targets-vrf``, ``check-targets-top``
+     - pass: outlines 2.500:1 and 1:2.600, channels 10.81 um, SLVT 5.9% and
+       7.8% of logic cells
+   * - ``clock-report-vrf``, ``clock-report-top``
+     - pass: no clock-path pin over 100 ps (worst 92.4 ps and 81.1 ps)
+   * - ``eco-check``, ``eco-top-check``
+     - pass: no banned cell left, 0.95% and 3.83% of the instances changed,
+       no macro, partition or port moved
+   * - ``handoff-check``, ``handoff-check-eco``
+     - pass: every file of both versions' folders present and readable
+   * - ``flat-timing``
+     - open: slow ``func`` setup -38.0 ps (drain data); hold passes in
+       ``func`` and ``shift`` at both corners; DR-10 -42.0 to +21.1 ps
+   * - ``flat-timing-eco``
+     - open: slow ``func`` setup -140.4 ps, fast ``func`` hold -3.9 ps
+       (``shift`` -5.4 ps)
+
+Closed
+------
+
+- The partition: every sign-off check from a clean checkout, the first time
+  for a full ``make signoff`` (setup +12.7 ps, hold +1.2 ps, no slew pin over,
+  port registers within 32.5 ps, TT clock pins at most 56.5 ps, IR 0.89%,
+  DRC, LVS, equivalence, bench, gate-level simulation, coverage, mutants).
+- The top's clock structure: port registers within 14.5 ps, TT clock pins at
+  most 41.9 ps, every tree pin under the SDC's 100 ps at every mode and
+  corner, DR-10 within 45.45 ps in flat timing at SS and FF.
+- The top's hold at every corner, in sign-off and in flat timing (``func``
+  and ``shift``), and scan shift through all 37 chains.
+- The top's DRC, LVS, routing, equivalence, register comparison with the
+  RTL, bench, gate-level simulation, coverage, mutants, crossings,
+  constraints, IR drop (0.78%) and power (330.4 mW).
+- The kit update: both ECOs replace every banned cell, change 0.95% and
+  3.83% of the instances, keep ports, pins, outline and clock trees, and
+  pass equivalence, DRC and LVS at both levels.
+- The hand-off folders of both versions, built and checked by ``make``.
+
+Open
+----
+
+Every open item below stands in ``signoff/pending`` with its best figure and
+cause, and in the README.
+
+- Top setup, -34.4 ps on the drain data from ``u_vrf0`` and ``u_vrf3``
+  into the store (``wcs_top:slack``), and the top's 5, 4 and 4 slew pins
+  (``wcs_top:electrical``). Cause: the global route sent crossing nets round
+  the partitions on M2 to M5. Attempts recorded in ``runs/``: repeaters for the
+  swap buses in the channels so that each run over a partition is one M7
+  wire (route 5), the top's own clock structure (routes 6 to 8), the repair
+  round mended with slew buffering on extracted values (route 9: -23.1 ps on
+  one first route, -77.0 ps on the next), and M7 whole for the global route
+  after the release (route 10: -16.5 ps and no slew pin).
+- Flat timing setup, -38.0 ps, the same paths (``flat-timing``).
+- The partition ECO's setup, -7.4 ps on the request fanout into a bank
+  channel's write-data register. It has no pending row: the ECO on the trial
+  layout ``treefinal9`` had passed setup, so this is its first miss.
+- The partition ECO's 5 slew pins at SS and its TT clock pin at 62.2 ps
+  (``wcs_vrf-eco:electrical``, ``wcs_vrf-eco:clocks``).
+- The top ECO's setup, -137.1 ps, and its 23, 11 and 9 slew pins
+  (``wcs_top-eco:slack``, ``wcs_top-eco:electrical``), on the drain paths
+  that the frozen top already misses, with 10% more wire capacitance. The
+  top ECO's ``levels`` check fails with the partition ECO's FAIL.
+- Flat timing of the ECO (``flat-timing-eco``): setup -140.4 ps, and hold
+  -3.9 ps at FF on three west inputs into the partitions' issue registers.
+- Targets missed without a sign-off check: the partition's insertion delay
+  (380.8 ps at SS against about 250 ps) and the top's (store SRAMs at
+  789.9 ps against about 450 ps).
+- The known weaknesses in the README's list stand, the SRAMs' typical-only
+  timing views among them.
+
+After the release commit
+------------------------
+
+Commits after cf6386c are not part of this release and have not been built
+from a clean checkout:
+
+- 740d862: flat timing reports the worst path of each structure that the
+  specification names as the timing risk (bank-to-operand crossbar, request
+  fanout, drain and fill crossbars). The ECO review in
+  ``doc/design_review.rst`` ran it on this release's databases.
+- bc38206: the top's global route takes no share of M7 over the partitions.
+  On the top of partition ``treefinal12``'s views, rebuilt from the tree
+  stage, it took setup from -77.0 to -16.5 ps and the pins over the slew
+  limit from 10, 7 and 44 to none (``runs/wcs_top-route-10.rst``). The next
+  clean run will show it on the release flow.

@@ -12,124 +12,104 @@ in each partition, 44,872 of the top's own).
 
 ![Routed partition wcs_vrf](doc/wcs_vrf_routed.png)
 
-The routed partition, variant `treefinal12` of clock tree 5 (`make
-picture-vrf-routed VRF_FINAL_VARIANT=treefinal12`): eight register bank
-macros in one row as four pairs whose pins face the shared channels, request
-decode on the west, operand registers on the east, the swap buses from the
-north face on M5 and M6. The routed top, route 9 (`make picture-top-routed
-TOP_WORK=build/wcs_top9`), is `doc/wcs_top_routed.png`: the four partitions
-as abstracts with the swap buses crossing them on M7, the store and swap
-logic in the middle region. The placed pictures of the first pass are
+The routed partition of release 1.0 (its final netlist is byte for byte the
+trial variant `treefinal12`, which `make picture-vrf-routed
+VRF_FINAL_VARIANT=treefinal12` drew): eight register bank macros in one row
+as four pairs whose pins face the shared channels, request decode on the
+west, operand registers on the east, the swap buses from the north face on
+M5 and M6. The routed top of release 1.0 (`make picture-top-routed` on the
+release run's top) is `doc/wcs_top_routed.png`: the four partitions as
+abstracts with the swap buses crossing them on M7, the store and swap logic
+in the middle region. The placed pictures of the first pass are
 `doc/wcs_vrf_placed.png` and `doc/wcs_top_placed.png`.
 
 ## Status
 
-The design is **not signed off**. The last whole `make signoff` from a clean
-checkout ran at commit d81c058 (238 minutes, `runs/clean-pass-2.rst`): the
-partition read SIGNOFF OPEN, the top SIGNOFF FAIL on a stale pending row
-alone, and every own script passed except the top's clock report. Since then
-the repair round, the top's tree and the release build have changed, and
-were run on trial layouts, not from a clean checkout. Every figure below
-names its run.
+**Release 1.0 is commit cf6386c** (`doc/release.rst`). One `make signoff
+SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=6` on a fresh clone of it built
+both levels from the RTL, their kit-update ECOs and the hand-off folders of
+both versions, and ran sign-off and every own check (`runs/clean-pass-3.rst`):
 
-**Partition.** The repair round on the routed partition had loaded the
-design without the flow's don't-use list and turned 357 hold cells into the
-barred `HB4xp67`, the cause of the swap-in setup miss. With the list, slew
-misses buffered on the extracted values before the repair (groups bounded in
-loads and span, hold cells on long wires, again after the hold repair), the
-driver of a slow register clock pin sized up once, and input paths padded
-to 12 ps of hold, variant `treefinal12` of clock tree 5 reads **SIGNOFF
-PASS** in one whole run of sign-off (28 checks pass, the rest are not
-applicable): setup +12.7 ps, hold +1.2 ps, no slew pin over, register clock
-pins at most 56.5 ps at TT, port registers within 32.5 ps, DRC, LVS and
-equivalence clean, and the own checks pass on it
-(`runs/wcs_vrf-clock-tree-1.rst`, last sections). It is a trial layout built
-by the committed flow from clock tree 5's first route, not a `make signoff`
-from a clean checkout.
+| configuration | verdict | open or failed |
+|---|---|---|
+| `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none |
+| `wcs_top` | SIGNOFF OPEN (27 pass) | setup -34.4 ps on 19 drain endpoints; 5 / 4 / 4 pins over the slew limit at SS / TT / FF |
+| `wcs_vrf-eco` | SIGNOFF FAIL (26 pass) | setup -7.4 ps on 2 endpoints (no pending row); 5 slew pins at SS; one TT clock pin at 62.2 ps |
+| `wcs_top-eco` | SIGNOFF FAIL (27 pass) | `levels`, because the partition ECO below it reads FAIL; setup -137.1 ps on 288 endpoints; 23 / 11 / 9 slew pins |
 
-**Top.** The top has a clock structure of its own (`flow/wcs_top/clock_tree.tcl`,
-doc/plan.rst Clocking): a spine from the `clk` pin to a hub in the middle
-region, a driver and branches of equal stages for each partition pin, the
-top's registers, gates and store SRAMs on a partition-style tree behind a
-delay chain, wide M7 on the clock nets over the partitions, and now a root
-and spine for the ring clock too. Route 9 (`runs/wcs_top-route-9.rst`, route
-8's placement from the tree stage) passes the own clock report at every mode
-and corner for the first time (core tree worst 80.5 ps, ring tree 85.0 ps
-against 100 ps). Taken through the mended repair round (variant `final2`),
-it passes hold at every corner, the `clocks` group and IR at sign-off, and
-DR-10 holds in flat timing (-40.6 to +20.2 ps at SS); setup misses by
-23.1 ps on the drain data into the store, 4 slew pins remain (328.2 ps at
-worst), and flat timing misses setup by 27.3 ps and hold at FF by 1.9 ps
-(`shift`: 5.6 ps) on west inputs into the partitions. It is built on the
-views of partition clock tree 5 (`treefinal5`), not yet on `treefinal12`.
+Every own check passed except flat timing of both versions, which stands
+open under its rows in `signoff/pending`: slow `func` setup -38.0 ps on the
+frozen design and -140.4 ps on the ECO, ECO fast `func` hold -3.9 ps.
 
-**Kit update, ECOs and release build.** `make kit-update` builds the
-updated platform under `build/kit` (`runs/kit-update-size.rst`). Both levels
-have their ECO as scripted stages on the routed database with their own
-sign-off configuration, and `make signoff` now builds the kit update, both
-ECOs (the top's on the partition's ECO views), their sign-off, flat timing
-of the ECO and hand-off folders of both versions with their own check
-(commit 1dd5b00; not yet run end to end). The partition's ECO on
-`treefinal9` changes 0.96% of the instances, leaves no banned cell, passes
-slack and the frozen items, and misses 8 slew pins and one TT clock pin at
-62.8 ps with the raised capacitance (`runs/wcs_vrf-eco-2.rst`). The top's
-ECO on top route 9 `final2`, on those partition ECO views, changes 4.10% of
-the instances, leaves no banned cell and moves no macro or port; with the
-raised capacitance setup falls to -124.4 ps on the drain data, hold to
--13.8 ps at FF, and 17 slew pins miss (`runs/wcs_top-eco-2.rst`).
+So the partition is signed off from a clean checkout; the top and both ECOs
+are not, and the release goes on from the routed databases of that run,
+which are not signed off at the top or after the ECO.
+
+The top's setup and slew misses have a found cause: the global route sent 42
+of the nets that cross a partition round its edge on M2 to M5 instead of
+over it on M7, the drain data among them. Since the release, the flow takes
+no share of M7 for the global route over the partitions (commit bc38206); the
+top rebuilt that way from the tree stage on the same partition views reads
+setup -16.5 ps, no slew pin over and hold +7.4 ps (`runs/wcs_top-route-10.rst`).
+That layout is a trial, not a clean run.
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
+Figures below are from the release run unless the row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| operand read latency | 5 cycles | 5 | sign-off `bench`, top route 4 run |
-| swap of one context on all four SIMDs, execution idle | 144 cycles | 141 (worst start phase) | sign-off `bench`, same run |
-| swap under execution taking all banks 2 cycles in 10 | 180 cycles | 171 | sign-off `bench`, same run |
-| mutants caught, wcs_top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, top route 4 run |
-| line and branch coverage, wcs_top | 90% | 100% (605 lines), 100% (204 branches) | sign-off `coverage`, top route 4 run |
-| mutants caught, wcs_vrf | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants`, partition route 4 run |
-| line and branch coverage, wcs_vrf | 90% | 100% (214 lines), 100% (74 branches) | sign-off `coverage`, partition route 4 run |
-| partition setup, SS, extracted, sign-off | 0 | +12.7 ps (clean run of d81c058: -22.0 ps on the swap-in inputs) | clock tree 5, variant `treefinal12`, `runs/wcs_vrf-clock-tree-1.rst` |
-| partition hold, every corner, sign-off | 0 | +1.2 ps at FF, +7.1 ps at TT, +10.3 ps at SS (clean run of d81c058: -12.0 ps at SS) | clock tree 5, `treefinal12` |
-| partition port registers within 5% of the mean clock arrival | 45.45 ps | 32.5 ps at SS (none of 3,410 over; route 4: 95.8 ps) | clock tree 5, `treefinal12` |
-| partition register clock pin slew at TT | 60 ps | 56.5 ps (none of 7,384 over; the gate copy behind the former 61.9 ps pin is an ICGx5; route 4: 244.3 ps) | clock tree 5, `treefinal12` |
-| partition register clock skew at SS, sign-off | 60 ps (tree target) | 58.8 ps (route 4: 272.8 ps) | clock tree 5, `treefinal12` |
-| partition pins over the slew limit, every corner | none | none (`treefinal9`: 7, `treefinal6`: 5) | clock tree 5, `treefinal12` |
-| partition clock insertion at SS (mean register) | about 250 ps (tree target) | 354.2 ps | clock tree 5, `treefinal12` |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass; DRC, LVS, equivalence, bench, mutants, coverage among them) | clock tree 5, `treefinal12`, `build/signoff/wcs_vrf_tree12_full` |
-| partition static IR drop | 1.0% | 0.89% (worst rail) | clock tree 5, `treefinal12` |
+| operand read latency | 5 cycles | 5 | sign-off `bench`, release run |
+| swap of one context on all four SIMDs, execution idle | 144 cycles | 141 (worst start phase) | sign-off `bench`, release run |
+| swap under execution taking all banks 2 cycles in 10 | 180 cycles | 171 | sign-off `bench`, release run |
+| mutants caught, wcs_top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, release run |
+| line and branch coverage, wcs_top | 90% | 100% (605 lines), 100% (204 branches) | sign-off `coverage`, release run |
+| mutants caught, wcs_vrf | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants`, release run |
+| line and branch coverage, wcs_vrf | 90% | 100% (214 lines), 100% (74 branches) | sign-off `coverage`, release run |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass; DRC, LVS, equivalence, bench, mutants, coverage among them) | release run |
+| partition setup, SS, extracted, sign-off | 0 | +12.7 ps | release run |
+| partition hold, every corner, sign-off | 0 | +1.2 ps at FF, +7.1 ps at TT, +10.3 ps at SS | release run |
+| partition port registers within 5% of the mean clock arrival | 45.45 ps | 32.5 ps at SS (none of 3,410 over; route 4: 95.8 ps) | release run |
+| partition register clock pin slew at TT | 60 ps | 56.5 ps (none of 7,384 over) | release run |
+| partition register clock skew at SS | 60 ps (tree target) | 58.8 ps across each partition's registers in flat timing; 63.4 ps in the own clock report, which applies the late derate (route 4: 272.8 ps) | `make flat-timing`, `make clock-report-vrf`, release run |
+| partition pins over the slew limit, every corner | none | none (worst 313.5 ps at SS) | release run |
+| partition clock insertion at SS (mean register) | about 250 ps (tree target) | 380.8 ps with the late derate in the own clock report; 354.2 ps mean port register at sign-off; 233.3 ps at FF | `make clock-report-vrf`, release run |
+| partition static IR drop | 1.0% | 0.89% (worst rail) | release run |
 | macro input hold at FF (review finding DR-9) | 0 | +4.1 ps worst of 1,104 | `runs/first-pass.rst` |
-| partition instances | about 27,000 | 37,302 routed without fill (26,806 placed, then 10,496 clock, hold and repair cells) | `runs/wcs_vrf-route-4.rst` |
-| partition utilization | 52% | 52.5% at the floorplan, 58% routed | `wcs_vrf` run 7, route 4 |
-| partition outline | 2.5:1 | 274.05 x 109.62 um (2.500:1) | `make check-targets-vrf`, route 4 |
-| SLVT share | at most 35% | 6.2% of the partition's logic cells | `make check-targets-vrf`, route 4 |
-| scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, route 4 |
-| clock-path slew in the SDC, every tree pin | 100 ps | partition 105.2 ps at SS with the late derate (1 pin over, the trunk's first input; route 4: 197 pins, 252.5 ps); root repeaters since, not read on clock tree 5 | `make clock-report-vrf`, clock tree 3 |
-| top setup, SS, extracted, sign-off | 0 | -23.1 ps (20 endpoints, drain data from `u_vrf0` into store bank 0; route 7: -29.9 ps) | top route 9, variant `final2`, `runs/wcs_top-route-9.rst` |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+1.1 ps at FF) | top route 9 `final2` |
-| top port registers within 5% of the mean clock arrival | 45.45 ps | 35.5 ps at SS (none of 41 over; route 6: 50.4 ps) | top route 9 `final2` |
-| top register clock pin slew at TT | 60 ps | 45.4 ps (none over) | top route 9 `final2` |
-| top pins over the slew limit, SS | none | 4, worst 328.2 ps at the store's write-data selects (route 7: 64) | top route 9 `final2` |
-| flat timing across both levels, slow `func` | 0 | setup -27.3 ps (drain data into the store), hold +8.6 ps; route 7: -33.9 ps | `make flat-timing`, top route 9 `final2` on `treefinal5` |
-| flat timing, fast `func` | 0 | hold -1.9 ps (west inputs into the partitions; `shift`: -5.6 ps); route 7: -6.2 ps | `make flat-timing`, top route 9 `final2` |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -40.6 to +20.2 ps at SS, -24.1 to +17.1 ps at FF (route 6: -61.5 to +41.7 ps) | `make flat-timing`, top route 9 `final2` |
-| top static IR drop | 2.0% | 0.77% (worst rail; route 6: 0.60%) | top route 9 `final2` |
-| top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | `runs/wcs_top-route-4.rst` |
-| top power (workload, TT) | none given | 327.6 mW, of which 303.3 mW in the macros and partitions | `runs/wcs_top-route-4.rst` |
-| top instances of its own | about 18,000 | 44,872 routed without fill (27,156 cells, 17,716 taps) | `runs/wcs_top-route-4.rst` |
-| top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, top route 4 |
-| SLVT share, top | at most 35% | 11.0% of the top's logic cells | `make check-targets-top`, top route 4 |
-| scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, top route 4 |
-| scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8, top 37 of 37 | `make scan-inputs-vrf`, `make scan-inputs-top`, routes 4 |
-| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner: core tree 80.5 ps, ring tree 85.0 ps at SS (route 7: 4 pins over, 113.2 ps; route 8: ring root 175.0 ps) | `make clock-report-top`, top route 9 `final2` |
+| partition instances | about 27,000 | 27,333 logic cells and 8 macros routed, with 60,494 fill, decap and tap cells (route 4: 37,302 without fill) | `make check-targets-vrf`, release run |
+| partition utilization | 52% | 52.5% at the floorplan, 55.9% routed (cells, taps and macros) | `make check-targets-vrf`, release run |
+| partition outline | 2.5:1 | 274.05 x 109.62 um (2.500:1) | `make check-targets-vrf`, release run |
+| SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, release run |
+| scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, release run |
+| clock-path slew in the SDC, every tree pin | 100 ps | partition 92.4 ps at worst (a clock gate copy), none over | `make clock-report-vrf`, release run |
+| top setup, SS, extracted, sign-off | 0 | -34.4 ps (19 endpoints, drain data from `u_vrf0` and `u_vrf3` into the store); top route 10, a trial after the release: -16.5 ps | release run; `runs/wcs_top-route-10.rst` |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+7.6 ps at FF) | release run |
+| top port registers within 5% of the mean clock arrival | 45.45 ps | 14.5 ps at SS (none of 41 over) | release run |
+| top register clock pin slew at TT | 60 ps | 41.9 ps (none over) | release run |
+| top pins over the slew limit, every corner | none | 5 / 4 / 4 at SS / TT / FF, worst 359.8 ps; top route 10: none | release run; `runs/wcs_top-route-10.rst` |
+| flat timing across both levels, slow `func` | 0 | setup -38.0 ps (drain data into the store), hold +11.4 ps; top route 10: -13.9 ps | `make flat-timing`, release run |
+| flat timing, fast `func` and `shift` | 0 | hold +3.2 ps and +3.1 ps | `make flat-timing`, release run |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -42.0 to +21.1 ps at SS, -20.6 to +15.2 ps at FF | `make flat-timing`, release run |
+| top static IR drop | 2.0% | 0.78% (worst rail) | release run |
+| top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | release run |
+| top power (workload, TT) | none given | 330.4 mW | release run |
+| top instances of its own | about 18,000 | 35,299 logic cells routed, beside 4 partitions and 8 store macros (route 4: 27,156) | `make check-targets-top`, release run |
+| top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, release run |
+| SLVT share, top | at most 35% | 7.8% of the top's logic cells | `make check-targets-top`, release run |
+| scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, release run |
+| scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8, top 37 of 37 | `make scan-inputs-vrf`, `make scan-inputs-top`, release run |
+| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner (core tree 81.1 ps at worst, ring tree 69.8 ps) | `make clock-report-top`, release run |
+| top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
-| partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 0.96% (263 of 27,313) on `treefinal9`; 1.75% on route 4 | `make eco-vrf-views eco-check` on `treefinal9`, `runs/wcs_vrf-eco-2.rst` |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left, 4.10% (1,444 of 35,185), no macro, partition or port moved | `make eco-top-route eco-top-check` on top route 9 `final2` with the ECO views of `treefinal9`, `runs/wcs_top-eco-2.rst` |
-| top ECO timing with the updated rules, sign-off | 0 | setup -124.4 ps (397 endpoints), hold -13.8 ps at FF, 17 slew pins; `clocks` and frozen items pass | `runs/wcs_top-eco-2.rst` |
-| partition ECO timing with the updated rules, sign-off | 0 | on `treefinal9`: setup +17.9 ps, hold +2.6 ps, 8 slew pins, one TT clock pin at 62.8 ps | `runs/wcs_vrf-eco-2.rst` |
-| four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck` |
+| partition ECO: no banned cell left, changed instances | none, at most 5% | none left (61 replaced), 0.95% (260 of 27,341) | `make eco-check`, release run |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 3.83% (1,353 of 35,311), no macro, partition or port moved | `make eco-top-check`, release run |
+| partition ECO timing with the updated rules, sign-off | 0 | setup -7.4 ps (2 endpoints), hold +2.3 ps, 5 slew pins at SS, one TT clock pin at 62.2 ps; frozen items, DRC, LVS and equivalence pass | release run |
+| top ECO timing with the updated rules, sign-off | 0 | setup -137.1 ps (288 endpoints), 23 / 11 / 9 slew pins (worst 645.2 ps); hold, `clocks` and frozen items pass | release run |
+| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -140.4 ps / hold -3.9 ps | `make flat-timing-eco`, release run |
+| hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
+| four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck`, release run |
 
 ## Open items and known weaknesses
 
@@ -140,25 +120,27 @@ for the register comparison with the RTL.
   a net that passes on the first route can still miss after the second one.
   Each level's repair runs once, in a session of its own, followed by a fresh
   detailed route of every net.
-- The partition's tree misses its insertion target (354.2 ps against about
-  250 ps on `treefinal12`).
+- The partition's tree misses its insertion target: 380.8 ps at SS with the
+  late derate (354.2 ps mean port register at sign-off) against about
+  250 ps.
 - The top's setup misses on the drain data from the outer partitions into
-  the store (-23.1 ps on top route 9 `final2`, -54.5 ps on route 9 with the
-  round before): the runs over the partitions take about 190 ps each and the
-  store's write-data selects see slow edges. The same placement, tree script
-  and round gave -77.0 ps on the next first route (`build/wcs_top10`, on the
-  views of `treefinal12`) and -70.6 and -91.4 ps on route 8's, so the drain
-  setup moves by some 70 ps with the route over the partitions.
-- Flat timing at FF misses hold by 1.9 ps (`shift`: 5.6 ps) on west inputs
-  into the partitions (top route 9 `final2`), which sign-off at the top
-  passes.
+  the store (-34.4 ps in the release run). The cause is found
+  (`runs/wcs_top-route-10.rst`): the global route, taking a quarter of M7's
+  tracks as of every layer, sent 42 of the nets that cross a partition round
+  its edge on M2 to M5 instead of straight over it on M7. With no share taken
+  from M7 (commit bc38206, after the release) the top rebuilt from the tree
+  stage reads -16.5 ps, now on a west input (`wb_data[206]`) through two
+  `HB4xp67` cells of the round's hold repair, and -1.2 to -3.1 ps on four
+  drain endpoints. A clean run with that change is still to come.
+- The top's 5 / 4 / 4 slew pins of the release run are on the same nets;
+  top route 10 has none at any corner.
 - The top's tree cannot bring its registers and the partitions together at
   both corners: the chain's buffers fall to about half their delay at FF and
   the partitions' insertion to 64%. DR-10 still holds, because the four
   partitions track each other.
-- The top's insertion delay is about 797 ps at SS (top route 9) against a
-  target of about 450 ps (the partitions' own 354 ps, about 380 um of spine
-  from the north pin, and a chain to match).
+- The top's insertion delay misses its target of about 450 ps: the store
+  SRAMs sit 789.9 ps behind `clk` at SS, the partition clock pins 412.8 ps
+  with the partitions' own 380 ps behind them.
 - The swap command and phase registers beyond the partitions read 89 to
   229 ps late on the extracted first route where the global route had them
   early (route 9: 228.7 ps). The trim on the extracted route only takes out
@@ -175,11 +157,14 @@ for the register comparison with the RTL.
   incrementally routed design stops the resizer with EST-0104
   (`runs/wcs_vrf-clock-tree-1.rst`), so clock leaf drivers are sized after
   the repair round's last timing query.
-- Both ECOs take up every signal wire and route again. The partition's ECO
-  on `treefinal9` misses 8 slew pins and one TT clock pin with the raised
-  capacitance; the top's ECO on route 9 `final2` misses setup by 124.4 ps,
-  hold by 13.8 ps and 17 slew pins, and its equivalence is not proved. `make signoff` runs both, but has not yet been run whole with
-  them.
+- Both ECOs take up every signal wire and route again. In the release run
+  the partition's ECO misses setup by 7.4 ps on the request fanout into a
+  bank channel's write-data register (no pending row, so it reads FAIL), 5
+  slew pins at SS and one TT clock pin at 62.2 ps; the top's ECO misses
+  setup by 137.1 ps on the drain paths that the frozen top already misses,
+  and 23 / 11 / 9 slew pins, and flat timing of the ECO misses setup by
+  140.4 ps and fast hold by 3.9 ps. Sign-off's equivalence passes on both
+  ECOs (each ECO netlist against the frozen design's synthesis).
 - The top's IR figures rest on the partition's supply straps being given in
   pieces in its abstract (`doc/plan.rst`, Power).
 - In the top's `func` mode the scan inputs carry no setup check; the reason
@@ -198,11 +183,9 @@ for the register comparison with the RTL.
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- The trial layouts of this stage (partition `treefinal7` to `treefinal12`,
-  top routes 8 and 9 and their variants) were signed off on the timing and
-  layout groups; the rest of sign-off ran on `treefinal12` only
-  (`runs/wcs_vrf-clock-tree-1.rst`). DRC, LVS, equivalence and the bench ran
-  on the top only through the clean run of d81c058.
+- Top route 10 (`build/wcs_top11`) was signed off on the timing and layout
+  groups and flat timing only; DRC, LVS, equivalence, the bench and the scan
+  checks ran on the release run's layouts, not on it.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
@@ -211,7 +194,7 @@ least that keeps the rate under execution traffic).
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table (`design_review.rst`) and the swap protocol models (`models.rst`) |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table with the kit-update ECO's review (`design_review.rst`), the integration notes (`integration.rst`), the release notes (`release.rst`) and the swap protocol models (`models.rst`) |
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers (SRAMs, clock gate, synchronizers), `vrf/` the partition, `top/` the top |
 | `tb/` | the self-checking testbench and its reference model, the four-state check, the scan shift bench (`tb/scan/`) and simulation models of kit cells for Icarus |
 | `model/` | Murphi models of the swap protocol |
