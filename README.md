@@ -7,7 +7,7 @@ sit under a top (`wcs_top`) that keeps 16 saved wave contexts in a 64 KB
 store, swaps waves in and out at one row per cycle per SIMD in each
 direction, and hangs on an 8-bit control ring. The design is full size from
 its first synthesis: 40 SRAM macros (32 `fakeram_256x128`, 8
-`fakeram7_256x256`) and about 194,000 routed instances without fill (37,302
+`fakeram7_256x256`) and about 194,000 routed instances without fill on route 4 (37,302
 in each partition, 44,872 of the top's own).
 
 ![Routed partition wcs_vrf](doc/wcs_vrf_routed.png)
