@@ -24,7 +24,9 @@ report-place-vrf: place-vrf
 # The router's full search is up to 50 extra iterations, which took half an hour
 # on a congested placement. Ideas are judged at 10 (ROUTE_ITERATIONS=10).
 ROUTE_ITERATIONS ?= 50
-VRF_ROUTE_THREADS ?= 10
+# Routes repeat exactly at a fixed thread count: 6 builds the release partition
+# (trial layout treefinal12, release 1.0).
+VRF_ROUTE_THREADS ?= 6
 
 route-estimate-vrf: place-vrf
 	$(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/route_estimate.tcl \
