@@ -119,7 +119,7 @@ signoff:
 	wait $$eco_vrf_job || { status=1; tail -20 $(OWN_LOGS)/eco-vrf.log; }; \
 	( $(call signoff_run,wcs_top); top_status=$$?; $(call signoff_run,wcs_vrf_eco) && exit $$top_status ) & \
 	  signoff_job=$$!; \
-	$(MAKE) eco-top-route || status=1; \
+	$(MAKE) eco-top-final || status=1; \
 	wait $$signoff_job || status=1; \
 	cat $(OWN_LOGS)/signoff-wcs_top.log $(OWN_LOGS)/signoff-wcs_vrf_eco.log; \
 	( $(call signoff_run,wcs_top_eco) ) & top_eco_job=$$!; \

@@ -9,7 +9,9 @@ ECO_VRF_FROZEN ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/final/6_final.od
 ECO_VRF_FROZEN_SDC ?= $(basename $(ECO_VRF_FROZEN)).sdc
 ECO_WORK ?= $(CURDIR)/build/eco/wcs_vrf
 ECO_VARIANT ?= margin
-ECO_RESULTS = $(ECO_WORK)/results/asap7/wcs_vrf/$(ECO_VARIANT)
+ECO_FIRST = $(ECO_WORK)/results/asap7/wcs_vrf/$(ECO_VARIANT)
+ECO_FINAL_VARIANT ?= final
+ECO_RESULTS = $(ECO_WORK)/results/asap7/wcs_vrf/$(ECO_FINAL_VARIANT)
 ECO_PLATFORM ?= $(CURDIR)/build/kit/asap7
 ECO_THREADS ?= 4
 
@@ -24,23 +26,24 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 ECO_RUN = $(ECO_ORFS) run
 
 # Stages
-.PHONY: eco-vrf-read eco-vrf-replace eco-vrf-repair eco-vrf-route eco-vrf
-eco-vrf-read: $(ECO_RESULTS)/1_eco_read.odb
-eco-vrf-replace: $(ECO_RESULTS)/2_eco_replace.odb
-eco-vrf-repair: $(ECO_RESULTS)/5_1_grt.odb
-eco-vrf-route: $(ECO_RESULTS)/6_final.gds
+.PHONY: eco-vrf-read eco-vrf-replace eco-vrf-repair eco-vrf-route eco-vrf-final eco-vrf
+eco-vrf-read: $(ECO_FIRST)/1_eco_read.odb
+eco-vrf-replace: $(ECO_FIRST)/2_eco_replace.odb
+eco-vrf-repair: $(ECO_FIRST)/5_1_grt.odb
+eco-vrf-route: $(ECO_FIRST)/6_final.gds
+eco-vrf-final: $(ECO_RESULTS)/6_final.gds
 
 eco-vrf: eco-vrf-views
 	$(MAKE) --no-print-directory -f $(ECO_MK) eco-check
 
-$(ECO_RESULTS)/1_eco_read.odb: $(ECO_VRF_FROZEN) $(ECO_DIR)/eco_read.tcl $(ECO_DIR)/eco_common.tcl \
+$(ECO_FIRST)/1_eco_read.odb: $(ECO_VRF_FROZEN) $(ECO_DIR)/eco_read.tcl $(ECO_DIR)/eco_common.tcl \
                                | $(ECO_PLATFORM)/config.mk
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_VRF_FROZEN) $(ECO_RESULTS)/1_eco_frozen.odb
-	cp $(ECO_VRF_FROZEN_SDC) $(ECO_RESULTS)/1_eco_frozen.sdc
+	mkdir -p $(ECO_FIRST)
+	cp $(ECO_VRF_FROZEN) $(ECO_FIRST)/1_eco_frozen.odb
+	cp $(ECO_VRF_FROZEN_SDC) $(ECO_FIRST)/1_eco_frozen.sdc
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=1_eco_read
 
-$(ECO_RESULTS)/2_eco_replace.odb: $(ECO_RESULTS)/1_eco_read.odb $(ECO_DIR)/eco_replace.tcl $(ECO_DIR)/eco_common.tcl
+$(ECO_FIRST)/2_eco_replace.odb: $(ECO_FIRST)/1_eco_read.odb $(ECO_DIR)/eco_replace.tcl $(ECO_DIR)/eco_common.tcl
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_replace.tcl RUN_LOG_NAME_STEM=2_eco_replace
 
 # The repair writes the start of the stock route stages: cells with their
@@ -52,20 +55,48 @@ ECO_SETUP_BUFFER_PERCENT ?= 1
 ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_SETUP_MARGIN ?= 30
 
-$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/2_eco_replace.odb $(ECO_DIR)/eco_repair.tcl $(ECO_DIR)/eco_common.tcl
+$(ECO_FIRST)/5_1_grt.odb: $(ECO_FIRST)/2_eco_replace.odb $(ECO_DIR)/eco_repair.tcl $(ECO_DIR)/eco_common.tcl
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=3_eco_repair \
 	  ECO_SETUP_BUFFER_PERCENT=$(ECO_SETUP_BUFFER_PERCENT) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_1_grt.odb
+$(ECO_FIRST)/6_final.gds: $(ECO_FIRST)/5_1_grt.odb
 	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
+	cp $(ECO_FIRST)/6_1_merged.gds $@
+
+# Repair round on the routed ECO
+# The repair above sees the nets by the placement estimate. On the release 1.0
+# partition the routed ECO then read 7.4 ps short of setup on the request
+# fanout and had 5 slew pins over the limit at SS. As in the frozen flow, the
+# routed ECO is extracted with the updated rules and repaired in a session of
+# its own, and the stock detailed route lays every net again. The clock tree
+# is frozen, so its leaves keep their cells, and a register behind a slow leaf
+# is moved toward its driver instead (clock_leaf_size.tcl). The buffer shares
+# stay small for the 5% budget of changed instances.
+ECO_FINAL_DIRS = $(foreach kind,results logs reports objects,$(ECO_WORK)/$(kind)/asap7/wcs_vrf/$(ECO_FINAL_VARIANT))
+ECO_FINAL_ORFS = $(ECO_ORFS) FLOW_VARIANT=$(ECO_FINAL_VARIANT) SKIP_BUFFER_REMOVAL=1 SLEW_MARGIN=15 \
+                 SETUP_SLACK_MARGIN=10 ROUTE_REPAIR_SETUP_PERCENT=0.5 ROUTE_REPAIR_HOLD_PERCENT=0.5 \
+                 ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
+                 ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_vrf.func.sdc SLEW_EXTRACTED_DRIVE_CELL=BUFx4f_ASAP7_75t_L \
+                 ROUTE_REPAIR_CLOCK_SINK_SLEW=$(VRF_CLOCK_LEAF_SLEW) ROUTE_REPAIR_CLOCK_SINK_REACH=10
+
+$(ECO_RESULTS)/5_1_grt.odb: $(ECO_FIRST)/6_final.gds $(CURDIR)/flow/common/route_repair.tcl
+	mkdir -p $(ECO_FINAL_DIRS)
+	cp -rp $(ECO_WORK)/objects/asap7/wcs_vrf/$(ECO_VARIANT)/. $(ECO_WORK)/objects/asap7/wcs_vrf/$(ECO_FINAL_VARIANT)/
+	cp $(ECO_FIRST)/5_2_route.odb $(ECO_RESULTS)/5_0_first_route.odb
+	cp $(ECO_FIRST)/5_1_grt.sdc $(ECO_RESULTS)/5_0_first_route.sdc
+	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_0_route_repair
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_1_grt.odb
+	$(ECO_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
 	cp $(ECO_RESULTS)/6_1_merged.gds $@
 
 # Hand-off views of the ECO result: LEF and one Liberty view a corner from the
 # top's abstract rule, the netlist, and the parasitics. The kit's extraction
 # rules hold one corner, so each corner's SPEF is the final report's own.
-ECO_VIEWS = $(ECO_WORK)/views/$(ECO_VARIANT)
+ECO_VIEWS = $(ECO_WORK)/views/$(ECO_FINAL_VARIANT)
 ECO_CORNERS = slow typical fast
 
 .PHONY: eco-vrf-views
@@ -119,7 +150,9 @@ ECO_TOP_VIEWS ?= $(ECO_VIEWS)
 ECO_TOP_VRF_GDS ?= $(ECO_RESULTS)/6_final.gds
 ECO_TOP_WORK ?= $(CURDIR)/build/eco/wcs_top
 ECO_TOP_VARIANT ?= eco
-ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/wcs_top/$(ECO_TOP_VARIANT)
+ECO_TOP_FIRST = $(ECO_TOP_WORK)/results/asap7/wcs_top/$(ECO_TOP_VARIANT)
+ECO_TOP_FINAL_VARIANT ?= final
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT)
 
 ECO_TOP_DONT_USE = $(TOP_DONT_USE) $(addsuffix _ASAP7_75t_*,$(ECO_BANNED))
 ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk \
@@ -129,27 +162,28 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ECO_TOP_RUN = $(ECO_TOP_ORFS) run
 
 # Top stages
-.PHONY: eco-top-read eco-top-replace eco-top-repair eco-top-route eco-top
-eco-top-read: $(ECO_TOP_RESULTS)/1_eco_read.odb
-eco-top-replace: $(ECO_TOP_RESULTS)/2_eco_replace.odb
-eco-top-repair: $(ECO_TOP_RESULTS)/5_1_grt.odb
-eco-top-route: $(ECO_TOP_RESULTS)/6_final.gds
+.PHONY: eco-top-read eco-top-replace eco-top-repair eco-top-route eco-top-final eco-top
+eco-top-read: $(ECO_TOP_FIRST)/1_eco_read.odb
+eco-top-replace: $(ECO_TOP_FIRST)/2_eco_replace.odb
+eco-top-repair: $(ECO_TOP_FIRST)/5_1_grt.odb
+eco-top-route: $(ECO_TOP_FIRST)/6_final.gds
+eco-top-final: $(ECO_TOP_RESULTS)/6_final.gds
 
-eco-top: eco-top-route
+eco-top: eco-top-final
 	$(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check
 
 # The read stage is the partition's own script. The partition's views and
 # layout are only required to exist: as prerequisites, a trial that points them
 # at a flow's results would pull in that flow's rules.
-$(ECO_TOP_RESULTS)/1_eco_read.odb: $(ECO_TOP_FROZEN) $(ECO_DIR)/eco_read.tcl $(ECO_DIR)/eco_common.tcl \
+$(ECO_TOP_FIRST)/1_eco_read.odb: $(ECO_TOP_FROZEN) $(ECO_DIR)/eco_read.tcl $(ECO_DIR)/eco_common.tcl \
                                    | $(ECO_PLATFORM)/config.mk
 	ls $(ECO_TOP_VIEWS)/wcs_vrf.lef $(ECO_CORNERS:%=$(ECO_TOP_VIEWS)/wcs_vrf_%.lib) $(ECO_TOP_VRF_GDS) > /dev/null
-	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(ECO_TOP_FROZEN) $(ECO_TOP_RESULTS)/1_eco_frozen.odb
-	cp $(ECO_TOP_FROZEN_SDC) $(ECO_TOP_RESULTS)/1_eco_frozen.sdc
+	mkdir -p $(ECO_TOP_FIRST)
+	cp $(ECO_TOP_FROZEN) $(ECO_TOP_FIRST)/1_eco_frozen.odb
+	cp $(ECO_TOP_FROZEN_SDC) $(ECO_TOP_FIRST)/1_eco_frozen.sdc
 	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=1_eco_read
 
-$(ECO_TOP_RESULTS)/2_eco_replace.odb: $(ECO_TOP_RESULTS)/1_eco_read.odb $(ECO_DIR)/eco_top_replace.tcl \
+$(ECO_TOP_FIRST)/2_eco_replace.odb: $(ECO_TOP_FIRST)/1_eco_read.odb $(ECO_DIR)/eco_top_replace.tcl \
                                       $(ECO_DIR)/eco_common.tcl
 	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_top_replace.tcl RUN_LOG_NAME_STEM=2_eco_replace
 
@@ -164,7 +198,7 @@ ECO_TOP_HOLD_BUFFER_PERCENT ?= 0.15
 ECO_TOP_SETUP_ENDPOINTS ?= 5
 ECO_TOP_SETUP_MARGIN ?= 0
 
-$(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_RESULTS)/2_eco_replace.odb $(ECO_DIR)/eco_top_repair.tcl \
+$(ECO_TOP_FIRST)/5_1_grt.odb: $(ECO_TOP_FIRST)/2_eco_replace.odb $(ECO_DIR)/eco_top_repair.tcl \
                                 $(ECO_DIR)/eco_common.tcl $(CURDIR)/flow/wcs_top/route_layers.tcl \
                                 $(CURDIR)/flow/wcs_top/route_layers_done.tcl
 	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_top_repair.tcl RUN_LOG_NAME_STEM=3_eco_repair \
@@ -174,9 +208,45 @@ $(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_RESULTS)/2_eco_replace.odb $(ECO_DIR)/
 	$(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check ECO_TOP_RESULT=$@ \
 	  ECO_TOP_CHECK_LOGS=$(ECO_TOP_WORK)/checks/$(ECO_TOP_VARIANT)-repair || { mv $@ $(basename $@)-over.odb; exit 1; }
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_1_grt.odb
+$(ECO_TOP_FIRST)/6_final.gds: $(ECO_TOP_FIRST)/5_1_grt.odb
 	$(ECO_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ECO_TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
+	cp $(ECO_TOP_FIRST)/6_1_merged.gds $@
+
+# Repair round on the routed top ECO, as in the partition's ECO and the frozen
+# top: extracted with the updated rules, repaired in a session of its own with
+# the top's layer settings around the incremental global route and the hold
+# pads on input paths, and routed again. The clock tree is frozen, so the
+# clock trims of the frozen round are not set again. What is left of the 5%
+# after the first repair bounds the buffer shares, and the changes are counted
+# again before the route.
+ECO_TOP_FINAL_SETUP_PERCENT ?= 0.2
+ECO_TOP_FINAL_HOLD_PERCENT ?= 0.2
+ECO_TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(ECO_TOP_WORK)/$(kind)/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT))
+ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_BUFFER_REMOVAL=1 \
+                     ROUTE_REPAIR_PRE_TCL=$(CURDIR)/flow/wcs_top/route_layers.tcl \
+                     ROUTE_REPAIR_POST_TCL=$(CURDIR)/flow/wcs_top/route_layers_done.tcl \
+                     ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_top.func.sdc \
+                     ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
+                     ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT) \
+                     ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
+                     ROUTE_REPAIR_SETUP_PERCENT=$(ECO_TOP_FINAL_SETUP_PERCENT) \
+                     ROUTE_REPAIR_HOLD_PERCENT=$(ECO_TOP_FINAL_HOLD_PERCENT) \
+                     ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*'
+
+$(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_FIRST)/6_final.gds $(CURDIR)/flow/common/route_repair.tcl
+	mkdir -p $(ECO_TOP_FINAL_DIRS)
+	cp -rp $(ECO_TOP_WORK)/objects/asap7/wcs_top/$(ECO_TOP_VARIANT)/. $(ECO_TOP_WORK)/objects/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT)/
+	cp $(ECO_TOP_FIRST)/5_2_route.odb $(ECO_TOP_RESULTS)/5_0_first_route.odb
+	cp $(ECO_TOP_FIRST)/5_1_grt.sdc $(ECO_TOP_RESULTS)/5_0_first_route.sdc
+	$(ECO_TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_0_route_repair \
+	  || { rm -f $@; exit 1; }
+	$(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check ECO_TOP_RESULT=$@ \
+	  ECO_TOP_CHECK_LOGS=$(ECO_TOP_WORK)/checks/$(ECO_TOP_FINAL_VARIANT)-repair || { mv $@ $(basename $@)-over.odb; exit 1; }
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_1_grt.odb
+	$(ECO_TOP_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_TOP_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
 	cp $(ECO_TOP_RESULTS)/6_1_merged.gds $@
 
 # Own check of the top, as for the partition

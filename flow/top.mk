@@ -105,6 +105,11 @@ route-top: grt-top
 # swap_cmd_simd into the command registers, left at the margin by the round,
 # read -2.7 ps at FF after the second route (route 8's placement, final5).
 TOP_HOLD_PAD_MARGIN = 15
+# Setup is repaired to 15 ps of slack. The round sees its new and changed nets
+# by the placement estimate, and every net is routed again after it: on top
+# route 10 (M7 whole) five endpoints that the round left passing read 1.2 to
+# 16.5 ps short after the second route.
+TOP_SETUP_MARGIN ?= 15
 TOP_FINAL_VARIANT ?= final
 TOP_FINAL = $(TOP_WORK)/results/asap7/wcs_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/wcs_top/$(TOP_FINAL_VARIANT))
@@ -115,7 +120,7 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_top.func.sdc \
                  ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT) \
-                 ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) \
+                 ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
                  SKIP_BUFFER_REMOVAL=1
 
 $(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl

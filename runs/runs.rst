@@ -406,3 +406,21 @@ router's total. Each run has a short record in this folder.
      - pass (top on 456 of 2,280 windows)
      - not read
      - ``clean-pass-3.rst``
+   * - wcs_vrf ECO 3: a repair round on release 1.0's routed partition ECO (``build/eco-dev3``)
+     - ECO repair round to GDS, sign-off of timing, layout and frozen groups
+     - +4.2
+     - 0
+     - +2.5 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_vrf-eco-3.rst``
+   * - wcs_top route 11: release 1.0's tree stage with M7 whole and a 15 ps setup margin in the repair round (``build/wcs_top12``)
+     - global route to GDS, sign-off of timing and layout groups, flat timing
+     - +7.5
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 router violations
+     - not read
+     - ``wcs_top-route-11.rst``

@@ -9,10 +9,10 @@ name = "wcs_top-eco"
 # kit: the updated platform from make kit-update
 [vars]
 frozen = "build/wcs_top/results/asap7/wcs_top"
-eco = "build/eco/wcs_top/results/asap7/wcs_top/eco"
+eco = "build/eco/wcs_top/results/asap7/wcs_top/final"
 kit = "build/kit/asap7"
-views = "build/eco/wcs_vrf/views/margin"
-vrf_gds = "build/eco/wcs_vrf/results/asap7/wcs_vrf/margin/6_final.gds"
+views = "build/eco/wcs_vrf/views/final"
+vrf_gds = "build/eco/wcs_vrf/results/asap7/wcs_vrf/final/6_final.gds"
 
 # The replacement keeps each function, so the ECO netlist is compared with the
 # frozen design's synthesis

@@ -6,7 +6,7 @@ name = "wcs_vrf-eco"
 # kit: the updated platform from make kit-update
 [vars]
 frozen = "build/wcs_vrf/results/asap7/wcs_vrf"
-eco = "build/eco/wcs_vrf/results/asap7/wcs_vrf/margin"
+eco = "build/eco/wcs_vrf/results/asap7/wcs_vrf/final"
 kit = "build/kit/asap7"
 
 # The replacement keeps each function, so the ECO netlist is compared with the

@@ -60,3 +60,57 @@ proc clock_leaf_apply {} {
   }
   puts "clock_leaf_size: $leaf_sized clock leaf drivers sized up, $leaf_kept left as they were"
 }
+
+# Clock sinks moved toward their leaf driver, where the clock tree is frozen
+# In the ECO the tree keeps its cells, so a slow register clock pin cannot be
+# mended by a larger driver. On the release 1.0 partition's ECO one pin read
+# 62.2 ps at TT behind the largest gate copy (ICGx5), whose two registers lay
+# 25 um apart on one row. Each register clock pin over
+# ROUTE_REPAIR_CLOCK_SINK_SLEW (ps, slow corner) has its register moved along
+# the line to its driver until it lies within ROUTE_REPAIR_CLOCK_SINK_REACH
+# (um) of it; the legalisation that follows places it.
+proc clock_sink_find {} {
+  global sink_moves
+  set sink_limit $::env(ROUTE_REPAIR_CLOCK_SINK_SLEW)
+  set sink_moves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $sink_limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    dict set sink_moves [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
+      [list [sta::sta_to_db_inst [get_cells -of_objects $driver]] $slew]
+  }
+}
+
+proc clock_sink_pull {} {
+  global sink_moves
+  set block [ord::get_db_block]
+  set reach [expr {$::env(ROUTE_REPAIR_CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron]}]
+  set moved {}
+  dict for {sink_inst entry} $sink_moves {
+    lassign $entry driver_inst slew
+    set sink [$sink_inst getName]
+    set driver [$driver_inst getName]
+    lassign [$sink_inst getLocation] sink_x sink_y
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set dx [expr {$sink_x - $driver_x}]
+    set dy [expr {$sink_y - $driver_y}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$distance <= $reach} {
+      puts [format "clock_sink_pull: %s already within reach of %s (%.1f ps)" $sink $driver $slew]
+      continue
+    }
+    set scale [expr {$reach / $distance}]
+    set new_x [expr {round($driver_x + $dx * $scale)}]
+    set new_y [expr {round($driver_y + $dy * $scale)}]
+    $sink_inst setLocation $new_x $new_y
+    lappend moved $sink_inst
+    puts [format "clock_sink_pull: %s moved %.1f um toward %s (%.1f ps at its clock pin)" $sink \
+      [expr {($distance - $reach) / [$block getDbUnitsPerMicron]}] $driver $slew]
+  }
+  puts "clock_sink_pull: [llength $moved] registers moved"
+  return $moved
+}

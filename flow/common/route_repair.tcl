@@ -86,6 +86,11 @@ if {$clock_leaves} {
   source [file join [file dirname [info script]] clock_leaf_size.tcl]
   clock_leaf_find
 }
+set clock_sinks [expr {[info exists ::env(ROUTE_REPAIR_CLOCK_SINK_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_SINK_SLEW) ne ""}]
+if {$clock_sinks} {
+  source [file join [file dirname [info script]] clock_leaf_size.tcl]
+  clock_sink_find
+}
 if {![info exists ::env(ROUTE_REPAIR_SLEW_EXTRACTED)] || $::env(ROUTE_REPAIR_SLEW_EXTRACTED)} {
   source [file join [file dirname [info script]] slew_extracted.tcl]
 }
@@ -103,7 +108,10 @@ repair_design_helper
 if {[llength $scan_enable]} {
   set_case_analysis 0 $scan_enable
 }
-repair_timing_helper -setup -max_buffer_percent 5
+if {![info exists ::env(ROUTE_REPAIR_SETUP_PERCENT)]} {
+  set ::env(ROUTE_REPAIR_SETUP_PERCENT) 5
+}
+repair_timing_helper -setup -max_buffer_percent $::env(ROUTE_REPAIR_SETUP_PERCENT)
 if {![info exists ::env(ROUTE_REPAIR_HOLD_PERCENT)]} {
   set ::env(ROUTE_REPAIR_HOLD_PERCENT) 10
 }
@@ -127,13 +135,18 @@ set_dont_use [get_lib_cells $::env(ROUTE_REPAIR_HOLD_CELLS)]
 if {$clock_leaves} {
   clock_leaf_apply
 }
+set sinks_moved {}
+if {$clock_sinks} {
+  set sinks_moved [clock_sink_pull]
+}
 
 # Legalise new and resized cells around the fixed rest
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [lsearch -exact $sinks_moved $inst] < 0} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
