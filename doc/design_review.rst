@@ -218,3 +218,44 @@ wire capacitance. Whether the ECO's route sent those nets round the
 partitions again, and which share of the loss falls on the top's 448
 replaced cells, was not measured.
 The fill crossbar keeps its margin. Hold holds on all four at FF.
+
+The flow after the release changes three things on these paths: the top's
+global route takes no share of M7 over the partitions, the top's repair
+round repairs setup to 15 ps, and each ECO repairs once more on its routed,
+extracted result. On the trials of that flow, frozen top route 11 and its ECO
+(``runs/wcs_top-route-11.rst``, ``runs/wcs_top-eco-3.rst``, flat timing in
+``build/wcs_top12/flat`` and ``build/eco-top12/flat``), the same table reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - frozen setup
+     - ECO setup
+     - frozen hold
+     - ECO hold
+   * - bank-to-operand crossbar
+     - +101.3
+     - +59.8
+     - +169.5
+     - +168.7
+   * - request fanout to the bank channels and SRAMs
+     - +25.6
+     - +4.2
+     - +9.5
+     - +9.2
+   * - drain crossbar (partitions into the store)
+     - +2.7
+     - -35.7
+     - +51.2
+     - +57.8
+   * - fill crossbar (store out to the fill engines)
+     - +145.1
+     - +109.7
+     - +201.4
+     - +203.3
+
+The request fanout now meets setup after the update, and the drain crossbar
+is the one structure left short, by 35.7 ps on one drain bit of ``u_vrf0``
+whose partition pin drives 27.2 fF of wire to its first buffer. These are
+trials, not a clean run.

@@ -465,6 +465,13 @@ routed database without the stock stages' don't-use list and sets it
 itself; without it the partition's repair had turned 357 hold cells into
 the barred HB4xp67 (``runs/wcs_vrf-clock-tree-1.rst``).
 
+Setup is repaired to a margin over zero, 10 ps in the partition and 15 ps at
+the top, because the nets that the round changes are timed by the placement
+estimate and every net is routed again afterwards. With no margin at the top,
+five endpoints that the round had left passing came out 1.2 to 16.5 ps short
+after the second route (top route 10); with 15 ps the top's worst setup
+endpoint read +7.5 ps at sign-off (top route 11).
+
 Test
 ----
 
@@ -668,6 +675,15 @@ length rises by 10% in the layer RC and the extraction rules. The ECO maps
 each banned cell to allowed gates in place, repairs timing with the new
 capacitance and routes incrementally, changing at most 5% of instances and
 moving no macro or port.
+
+Like the frozen flow, each level's ECO then repairs once more on its routed
+and extracted result, with the updated rules, and routes again. The ECO keeps
+the frozen clock tree, so a register clock pin over 72 ps at SS cannot have
+its driver sized up. Instead the register is moved toward its leaf driver,
+to within 10 um. On release 1.0's partition ECO that round took setup from
+-7.4 to +4.2 ps, the pins over the slew limit from 5 to none and the worst
+register clock pin at TT from 62.2 to 46.6 ps, for 1.30% of the instances
+changed in all (``runs/wcs_vrf-eco-3.rst``).
 
 The ECO's review, the timing of the structures that the requirements name
 as the update's risk (the bank-to-operand crossbar, the request fanout to

@@ -424,3 +424,12 @@ router's total. Each run has a short record in this folder.
      - 0 router violations
      - not read
      - ``wcs_top-route-11.rst``
+   * - wcs_top ECO 3: the kit update on top route 11 and partition ECO 3, with a repair round on the routed ECO (``build/eco-top12``)
+     - ECO stages and repair round to GDS, sign-off of timing, layout and frozen groups, flat timing of the ECO
+     - -29.4
+     - -93.0
+     - +9.7 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_top-eco-3.rst``
