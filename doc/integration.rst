@@ -440,13 +440,13 @@ Open items
    * - item
      - figure and run
    * - top setup
-     - -34.4 ps at SS on 19 endpoints, drain data from ``u_vrf0`` and
-       ``u_vrf3`` into the store (release run); the global route sent those
-       nets round the partitions on M2 to M5. Top route 10, with M7 whole for
-       the global route: -16.5 ps, on a west input through two hold cells
+     - the hand-off of the release run misses by 34.4 ps at SS on the drain
+       data into the store, whose crossing nets the global route sent round
+       the partitions; with M7 whole for the global route the clean run of
+       commit 3deff20 meets it (+1.1 ps, ``runs/clean-pass-4.rst``)
    * - top slew
-     - 5, 4 and 4 pins over 320 ps at SS, TT and FF, worst 359.8 ps (release
-       run), on the same nets; none on top route 10
+     - 5, 4 and 4 pins over 320 ps at SS, TT and FF in the release run, on
+       the same nets; none in the clean run of commit 3deff20
    * - top insertion delay
      - store SRAMs 789.9 ps behind ``clk`` at SS against a target of about
        450 ps (release run)
@@ -455,18 +455,23 @@ Open items
        so the partitions sit about 10 ps early at SS and 28 ps late at FF
        against the top's registers (top route 7)
    * - flat timing
-     - slow ``func`` setup -38.0 ps on the drain paths (release run); hold
-       passes in ``func`` and ``shift`` at both corners
+     - slow ``func`` setup -38.0 ps on the drain paths (release run), -2.8 ps
+       in the clean run of commit 3deff20; hold passes in ``func`` and
+       ``shift`` at both corners
    * - partition clocks
      - mean insertion of 380.8 ps at SS with the late derate against about
        250 ps (release run)
    * - kit update, partition
      - setup -7.4 ps on the request fanout into a bank channel's write-data
-       register, 5 slew pins at SS, one TT clock pin at 62.2 ps (release run)
+       register, 5 slew pins at SS, one TT clock pin at 62.2 ps (release run
+       and clean run of 3deff20); with the repair round on the routed ECO
+       the timing, layout and frozen groups pass (trial,
+       ``runs/wcs_vrf-eco-3.rst``)
    * - kit update, top
-     - setup -137.1 ps on the drain paths, 23, 11 and 9 slew pins; flat
-       timing of the ECO: hold -3.9 ps at FF on three ``issue_reg1`` inputs
-       (release run)
+     - setup -137.1 ps (release run), -37.3 ps (clean run of 3deff20) and
+       -29.4 ps with the repair round on the routed ECO (trial,
+       ``runs/wcs_top-eco-3.rst``), on the drain data into the store; 2 slew
+       pins at each corner on that trial
    * - repair on the routed database
      - its estimate was about 29 ps optimistic on the swap-in paths and let
        25 slews through, so it repairs with a 10 ps setup and a 15% slew

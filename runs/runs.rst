@@ -433,3 +433,12 @@ router's total. Each run has a short record in this folder.
      - 0 router violations
      - not read
      - ``wcs_top-eco-3.rst``
+   * - clean run 4: clean ``make signoff`` of commit 3deff20 (M7 whole for the top's global route; release 1.0's ECOs)
+     - GDS, ECO GDS and hand-off of both levels, whole sign-off
+     - partition +12.7, top +1.1, ECOs -7.4 and -37.3
+     - top 0
+     - passes at every corner on the frozen design; top ECO -1.5 at FF
+     - 0
+     - pass (top on 456 of 2,280 windows)
+     - not read
+     - ``clean-pass-4.rst``

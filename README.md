@@ -25,39 +25,45 @@ in the middle region. The placed pictures of the first pass are
 
 ## Status
 
-**Release 1.0 is commit cf6386c** (`doc/release.rst`). One `make signoff
-SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=6` on a fresh clone of it built
-both levels from the RTL, their kit-update ECOs and the hand-off folders of
-both versions, and ran sign-off and every own check (`runs/clean-pass-3.rst`):
+**Release 1.0 is commit cf6386c** (`doc/release.rst`, `runs/clean-pass-3.rst`):
+the partition signed off from a clean checkout; the top and both ECOs did not.
+
+**Clean run 4, commit 3deff20** (`runs/clean-pass-4.rst`), one `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone: release 1.0's flow with M7 kept whole
+for the top's global route.
 
 | configuration | verdict | open or failed |
 |---|---|---|
 | `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none |
-| `wcs_top` | SIGNOFF OPEN (27 pass) | setup -34.4 ps on 19 drain endpoints; 5 / 4 / 4 pins over the slew limit at SS / TT / FF |
-| `wcs_vrf-eco` | SIGNOFF FAIL (26 pass) | setup -7.4 ps on 2 endpoints (no pending row); 5 slew pins at SS; one TT clock pin at 62.2 ps |
-| `wcs_top-eco` | SIGNOFF FAIL (27 pass) | `levels`, because the partition ECO below it reads FAIL; setup -137.1 ps on 288 endpoints; 23 / 11 / 9 slew pins |
+| `wcs_top` | SIGNOFF FAIL (28 pass) | only the stale pending row for setup: every timing item passes (setup +1.1 ps, hold +9.1 ps at FF, no slew pin); `slack` run again without the row passes (PARTIAL) |
+| `wcs_vrf-eco` | SIGNOFF OPEN (26 pass) | release 1.0's ECO: setup -7.4 ps, 5 slew pins at SS, one TT clock pin at 62.2 ps |
+| `wcs_top-eco` | see `runs/clean-pass-4.rst` | setup -37.3 ps on 141 endpoints, 17 / 4 slew pins at SS / TT, hold -1.5 ps at FF on one endpoint |
 
-Every own check passed except flat timing of both versions, which stands
-open under its rows in `signoff/pending`: slow `func` setup -38.0 ps on the
-frozen design and -140.4 ps on the ECO, ECO fast `func` hold -3.9 ps.
+Own checks: all pass except flat timing (slow `func` setup -2.8 ps on the
+drain crossbar; hold and DR-10 pass) and flat timing of the ECO, both open
+under their rows.
 
-So the partition is signed off from a clean checkout; the top and both ECOs
-are not, and the release goes on from the routed databases of that run,
-which are not signed off at the top or after the ECO.
+**The current flow (commits 232b5d9 and ca5c22d)** adds a 15 ps setup margin
+to the top's repair round and a repair round on each level's routed ECO. Its
+trials, built to repeat what `make signoff` builds (same stages and thread
+counts), are not clean runs:
 
-The top's setup and slew misses have a found cause: the global route sent 42
-of the nets that cross a partition round its edge on M2 to M5 instead of
-over it on M7, the drain data among them. Since the release, the flow takes
-no share of M7 for the global route over the partitions (commit bc38206); the
-top rebuilt that way from the tree stage on the same partition views reads
-setup -16.5 ps, no slew pin over and hold +7.4 ps (`runs/wcs_top-route-10.rst`).
-That layout is a trial, not a clean run.
+| trial | result |
+|---|---|
+| top route 11 (`runs/wcs_top-route-11.rst`) | setup +7.5 ps, hold +9.1 ps, no slew pin; every sign-off check passes but DRC and LVS, which failed on a trial GDS merged with an older partition layout, and `levels` and `record`, which a trial cannot give; LVS on the GDS merged again with the right partition passes, DRC on it is not finished; flat timing passes in both modes, DR-10 -38.1..+19.5 ps |
+| partition ECO 3 (`runs/wcs_vrf-eco-3.rst`) | timing, layout and frozen groups pass: setup +4.2 ps, no slew pin, TT clock pins 46.6 ps, 1.30% changed |
+| top ECO 3 (`runs/wcs_top-eco-3.rst`) | setup -29.4 ps on 6 drain endpoints, 2 / 2 / 2 slew pins, hold +9.7 ps, 4.70% changed; flat setup -35.7 ps, flat hold and DR-10 pass |
+
+So neither the top nor the ECOs are signed off from a clean checkout yet. A
+`make signoff` at the current commit is the next run; `signoff/pending` holds
+the rows that the trials predict for it (the top ECO's setup and slew, flat
+timing of the ECO).
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
-Figures below are from the release run unless the row names another run.
+Figures below are from the release run (release 1.0) unless the row names clean run 4 or a trial.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -84,16 +90,16 @@ Figures below are from the release run unless the row names another run.
 | SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, release run |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, release run |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 92.4 ps at worst (a clock gate copy), none over | `make clock-report-vrf`, release run |
-| top setup, SS, extracted, sign-off | 0 | -34.4 ps (19 endpoints, drain data from `u_vrf0` and `u_vrf3` into the store); top route 10, a trial after the release: -16.5 ps | release run; `runs/wcs_top-route-10.rst` |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+7.6 ps at FF) | release run |
-| top port registers within 5% of the mean clock arrival | 45.45 ps | 14.5 ps at SS (none of 41 over) | release run |
-| top register clock pin slew at TT | 60 ps | 41.9 ps (none over) | release run |
-| top pins over the slew limit, every corner | none | 5 / 4 / 4 at SS / TT / FF, worst 359.8 ps; top route 10: none | release run; `runs/wcs_top-route-10.rst` |
-| flat timing across both levels, slow `func` | 0 | setup -38.0 ps (drain data into the store), hold +11.4 ps; top route 10: -13.9 ps | `make flat-timing`, release run |
-| flat timing, fast `func` and `shift` | 0 | hold +3.2 ps and +3.1 ps | `make flat-timing`, release run |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -42.0 to +21.1 ps at SS, -20.6 to +15.2 ps at FF | `make flat-timing`, release run |
-| top static IR drop | 2.0% | 0.78% (worst rail) | release run |
-| top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | release run |
+| top setup, SS, extracted, sign-off | 0 | +1.1 ps (drain data into the store); release run: -34.4 ps; top route 11 (trial): +7.5 ps | clean run 4; `runs/wcs_top-route-11.rst` |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.1 ps at FF) | clean run 4 |
+| top port registers within 5% of the mean clock arrival | 45.45 ps | 14.3 ps at SS (none of 41 over) | clean run 4 |
+| top register clock pin slew at TT | 60 ps | 42.1 ps (none over) | clean run 4 |
+| top pins over the slew limit, every corner | none | none (worst 307.6 ps at SS); release run: 5 / 4 / 4 | clean run 4 |
+| flat timing across both levels, slow `func` | 0 | setup -2.8 ps (drain crossbar), hold +11.4 ps; top route 11 (trial): +2.7 ps | `make flat-timing`, clean run 4; `runs/wcs_top-route-11.rst` |
+| flat timing, fast `func` and `shift` | 0 | hold +2.8 ps and +1.0 ps | `make flat-timing`, clean run 4 |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -38.2 to +19.5 ps at SS, -21.1 to +16.8 ps at FF | `make flat-timing`, clean run 4 |
+| top static IR drop | 2.0% | 0.82% (worst rail) | clean run 4 |
+| top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | clean run 4 |
 | top power (workload, TT) | none given | 330.4 mW | release run |
 | top instances of its own | about 18,000 | 35,299 logic cells routed, beside 4 partitions and 8 store macros (route 4: 27,156) | `make check-targets-top`, release run |
 | top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, release run |
@@ -104,10 +110,10 @@ Figures below are from the release run unless the row names another run.
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left (61 replaced), 0.95% (260 of 27,341) | `make eco-check`, release run |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 3.83% (1,353 of 35,311), no macro, partition or port moved | `make eco-top-check`, release run |
-| partition ECO timing with the updated rules, sign-off | 0 | setup -7.4 ps (2 endpoints), hold +2.3 ps, 5 slew pins at SS, one TT clock pin at 62.2 ps; frozen items, DRC, LVS and equivalence pass | release run |
-| top ECO timing with the updated rules, sign-off | 0 | setup -137.1 ps (288 endpoints), 23 / 11 / 9 slew pins (worst 645.2 ps); hold, `clocks` and frozen items pass | release run |
-| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -140.4 ps / hold -3.9 ps | `make flat-timing-eco`, release run |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 3.87%, no macro, partition or port moved; top ECO 3 (trial): 4.70% | `make eco-top-check`, clean run 4 |
+| partition ECO timing with the updated rules, sign-off | 0 | setup -7.4 ps (2 endpoints), hold +2.3 ps, 5 slew pins at SS, one TT clock pin at 62.2 ps; partition ECO 3 (trial, repair round on the routed ECO): setup +4.2 ps, no slew pin, TT clock pins 46.6 ps | clean run 4; `runs/wcs_vrf-eco-3.rst` |
+| top ECO timing with the updated rules, sign-off | 0 | setup -37.3 ps (141 endpoints), 17 / 4 slew pins at SS / TT (worst 350.0 ps), hold -1.5 ps at FF; top ECO 3 (trial): -29.4 ps (6 endpoints), 2 / 2 / 2 slew pins, hold +9.7 ps | clean run 4; `runs/wcs_top-eco-3.rst` |
+| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -41.1 ps / hold -7.3 ps; top ECO 3 (trial): -35.7 ps / +2.5 ps | `make flat-timing-eco`, clean run 4; `runs/wcs_top-eco-3.rst` |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck`, release run |
 
@@ -123,17 +129,14 @@ Figures below are from the release run unless the row names another run.
 - The partition's tree misses its insertion target: 380.8 ps at SS with the
   late derate (354.2 ps mean port register at sign-off) against about
   250 ps.
-- The top's setup misses on the drain data from the outer partitions into
-  the store (-34.4 ps in the release run). The cause is found
-  (`runs/wcs_top-route-10.rst`): the global route, taking a quarter of M7's
-  tracks as of every layer, sent 42 of the nets that cross a partition round
-  its edge on M2 to M5 instead of straight over it on M7. With no share taken
-  from M7 (commit bc38206, after the release) the top rebuilt from the tree
-  stage reads -16.5 ps, now on a west input (`wb_data[206]`) through two
-  `HB4xp67` cells of the round's hold repair, and -1.2 to -3.1 ps on four
-  drain endpoints. A clean run with that change is still to come.
-- The top's 5 / 4 / 4 slew pins of the release run are on the same nets;
-  top route 10 has none at any corner.
+- The top's drain data from the outer partitions into the store is its
+  tightest path: +1.1 ps at sign-off and -2.8 ps in flat timing in clean
+  run 4, +7.5 ps and +2.7 ps on top route 11 with the round's 15 ps setup
+  margin. The release run's misses there (-34.4 ps, 5 / 4 / 4 slew pins)
+  came from crossing nets that the global route sent round the partitions
+  (`runs/wcs_top-route-10.rst`), which M7 kept whole for the global route
+  removed. The top's sign-off of clean run 4 failed only on its stale
+  pending row for setup.
 - The top's tree cannot bring its registers and the partitions together at
   both corners: the chain's buffers fall to about half their delay at FF and
   the partitions' insertion to 64%. DR-10 still holds, because the four
@@ -157,14 +160,21 @@ Figures below are from the release run unless the row names another run.
   incrementally routed design stops the resizer with EST-0104
   (`runs/wcs_vrf-clock-tree-1.rst`), so clock leaf drivers are sized after
   the repair round's last timing query.
-- Both ECOs take up every signal wire and route again. In the release run
-  the partition's ECO misses setup by 7.4 ps on the request fanout into a
-  bank channel's write-data register (no pending row, so it reads FAIL), 5
-  slew pins at SS and one TT clock pin at 62.2 ps; the top's ECO misses
-  setup by 137.1 ps on the drain paths that the frozen top already misses,
-  and 23 / 11 / 9 slew pins, and flat timing of the ECO misses setup by
-  140.4 ps and fast hold by 3.9 ps. Sign-off's equivalence passes on both
-  ECOs (each ECO netlist against the frozen design's synthesis).
+- Both ECOs take up every signal wire and route again, and in the current
+  flow each repairs once more on its routed result. Clean run 4 ran the ECOs
+  without that round: the partition's ECO missed setup by 7.4 ps on the
+  request fanout, with 5 slew pins at SS and one TT clock pin at 62.2 ps,
+  and the top's missed setup by 37.3 ps on 141 endpoints with 17 / 4 slew
+  pins. With the round (trials ECO 3 of both levels) the partition's ECO
+  passes its timing, layout and frozen groups, and the top's misses setup
+  by 29.4 ps on the drain data of `u_vrf0` bit 192 and `u_vrf3` bit 194,
+  whose partition pin drives 27.2 fF of wire to its first buffer, with 2
+  slew pins at each corner; the top ECO has used 4.70% of its 5% budget of
+  changed instances. Sign-off's equivalence passes on both ECOs (each ECO
+  netlist against the frozen design's synthesis).
+- The register move of the ECO's round (a register behind a slow frozen
+  clock leaf pulled toward its driver) moved one register in the partition
+  trial; its data paths are not repaired again after the move.
 - The top's IR figures rest on the partition's supply straps being given in
   pieces in its abstract (`doc/plan.rst`, Power).
 - In the top's `func` mode the scan inputs carry no setup check; the reason
@@ -183,9 +193,9 @@ Figures below are from the release run unless the row names another run.
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- Top route 10 (`build/wcs_top11`) was signed off on the timing and layout
-  groups and flat timing only; DRC, LVS, equivalence, the bench and the scan
-  checks ran on the release run's layouts, not on it.
+- The trials of the current flow (top route 11, ECO 3 of both levels) were
+  not run from a clean checkout; the scan checks, hand-off and the own
+  checks of the ECO ran on clean run 4's layouts, not on them.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
