@@ -13,8 +13,10 @@ takes no share of M7 over the partitions (commit bc38206,
 ``runs/wcs_top-route-10.rst``), and the partition routes at 6 threads by
 default. The ECOs are release 1.0's, without the repair rounds on the routed
 ECO that came after this commit. The lock folder lay beside the clone, so
-``lock`` was compared at every level. The run started at 21:32 and ended
-about 290 minutes later.
+``lock`` was compared at every level. The run started at 21:32. When this
+record was written, about 305 minutes later, everything had finished but the
+top ECO's sign-off, whose DRC was still running; its verdict and its rows
+of ``runs/signoff.csv`` are therefore not recorded here.
 
 Its ``signoff/pending`` had been written before the run from the trial top
 route 10, which missed setup by 16.5 ps; this run's top met setup, so the
@@ -78,8 +80,11 @@ its repair; 3.87% of the instances changed. Routed and signed off::
   hold/func/FF    -1.5 ps on issue_reg1[17] into u_vrf3 (one endpoint)
   slew            17 / 4 pins over at SS / TT, worst 350.0 ps (release 1.0: 23 / 11 / 9)
 
-Frozen items, equivalence, LVS, the bench, gate-level simulation, clocks,
-IR and the others pass.
+Of the checks that had finished, all passed but ``slack`` and
+``electrical``, which stand under their rows: frozen items, equivalence,
+the register comparison with the RTL, LVS, routing, the bench, gate-level
+simulation, coverage, mutants, clocks, IR and the rest. DRC had not finished,
+so the ECO's verdict, and with it ``levels``, were not read.
 
 Own checks
 ----------
@@ -94,6 +99,8 @@ Own checks
   PASS  check-targets-vrf, check-targets-top
   PASS  clock-report-vrf, clock-report-top
   PASS  eco-check, eco-top-check
+  OPEN  flat-timing-eco   slow func setup -41.1 ps, fast func hold -7.3 ps, fast shift hold -8.9 ps
+  PASS  handoff-check, handoff-check-eco
 
 The self-tests of every own check passed, and the hand-off folders of both
 versions were built.
