@@ -95,6 +95,14 @@ paths left are the drain data from ``u_vrf0`` and ``u_vrf3`` into the store,
 operand crossbar +101.3 ps, request fanout +25.6 ps, drain crossbar +2.7 ps,
 fill crossbar +145.1 ps (setup, SS).
 
-Not run on this trial: DRC, LVS, equivalence, the bench, the scan checks and
-the rest of sign-off, which a clean ``make signoff`` runs. The trial is not a
-clean run: its tree stage came from the release run's folder.
+The whole of sign-off then ran on the trial (``signoff run`` on the same copy,
+``-j 4``, out folder ``build/signoff/wcs_top12-full``). Every check passed
+but four: ``levels`` and ``record``, which a trial cannot give (no run of the
+partition's own judged that GDS path, and no row is recorded for a trial),
+and DRC and LVS, because the trial's GDS had been merged with the partition
+layout of an older variant (``VRF_GDS`` left at its default in the trial's
+folder). The GDS was merged again with the release partition's layout and
+DRC and LVS run on it alone (out folder ``build/signoff/wcs_top12-lvs``):
+both pass (DRC on 456 of 2,280 windows, as the command draws them). The
+scan checks and the other own checks did not run on this trial. The trial is
+not a clean run: its tree stage came from the release run's folder.

@@ -50,7 +50,7 @@ counts), are not clean runs:
 
 | trial | result |
 |---|---|
-| top route 11 (`runs/wcs_top-route-11.rst`) | setup +7.5 ps, hold +9.1 ps, no slew pin; every sign-off check passes but DRC and LVS, which failed on a trial GDS merged with an older partition layout, and `levels` and `record`, which a trial cannot give; LVS on the GDS merged again with the right partition passes, DRC on it is not finished; flat timing passes in both modes, DR-10 -38.1..+19.5 ps |
+| top route 11 (`runs/wcs_top-route-11.rst`) | setup +7.5 ps, hold +9.1 ps, no slew pin; every sign-off check passes but `levels` and `record`, which a trial cannot give (DRC and LVS pass on the GDS merged again with the release partition; the trial's first merge had taken an older partition layout); flat timing passes in both modes, DR-10 -38.1..+19.5 ps |
 | partition ECO 3 (`runs/wcs_vrf-eco-3.rst`) | timing, layout and frozen groups pass: setup +4.2 ps, no slew pin, TT clock pins 46.6 ps, 1.30% changed |
 | top ECO 3 (`runs/wcs_top-eco-3.rst`) | setup -29.4 ps on 6 drain endpoints, 2 / 2 / 2 slew pins, hold +9.7 ps, 4.70% changed; flat setup -35.7 ps, flat hold and DR-10 pass |
 
