@@ -13,10 +13,8 @@ takes no share of M7 over the partitions (commit bc38206,
 ``runs/wcs_top-route-10.rst``), and the partition routes at 6 threads by
 default. The ECOs are release 1.0's, without the repair rounds on the routed
 ECO that came after this commit. The lock folder lay beside the clone, so
-``lock`` was compared at every level. The run started at 21:32. When this
-record was written, about 305 minutes later, everything had finished but the
-top ECO's sign-off, whose DRC was still running; its verdict and its rows
-of ``runs/signoff.csv`` are therefore not recorded here.
+``lock`` was compared at every level. The run started at 21:32 and ended
+318 minutes later with status 1 (the top's sign-off read FAIL).
 
 Its ``signoff/pending`` had been written before the run from the trial top
 route 10, which missed setup by 16.5 ps; this run's top met setup, so the
@@ -80,11 +78,16 @@ its repair; 3.87% of the instances changed. Routed and signed off::
   hold/func/FF    -1.5 ps on issue_reg1[17] into u_vrf3 (one endpoint)
   slew            17 / 4 pins over at SS / TT, worst 350.0 ps (release 1.0: 23 / 11 / 9)
 
-Of the checks that had finished, all passed but ``slack`` and
-``electrical``, which stand under their rows: frozen items, equivalence,
-the register comparison with the RTL, LVS, routing, the bench, gate-level
-simulation, coverage, mutants, clocks, IR and the rest. DRC had not finished,
-so the ECO's verdict, and with it ``levels``, were not read.
+::
+
+  SIGNOFF OPEN wcs_top-eco (not signed off): 27 passed; open: slack, electrical, levels;
+  not applicable: antenna, rebuilt, faults, record
+
+``slack`` and ``electrical`` stand under their rows, and ``levels`` is open
+because the partition ECO below it reads OPEN. Frozen items, equivalence,
+the register comparison with the RTL, DRC (456 of 2,280 windows), LVS,
+routing, the bench, gate-level simulation, coverage, mutants, clocks, IR and
+the rest pass.
 
 Own checks
 ----------

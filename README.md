@@ -37,7 +37,7 @@ for the top's global route.
 | `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none |
 | `wcs_top` | SIGNOFF FAIL (28 pass) | only the stale pending row for setup: every timing item passes (setup +1.1 ps, hold +9.1 ps at FF, no slew pin); `slack` run again without the row passes (PARTIAL) |
 | `wcs_vrf-eco` | SIGNOFF OPEN (26 pass) | release 1.0's ECO: setup -7.4 ps, 5 slew pins at SS, one TT clock pin at 62.2 ps |
-| `wcs_top-eco` | not read: its DRC was still running when the run was recorded | setup -37.3 ps on 141 endpoints, 17 / 4 slew pins at SS / TT, hold -1.5 ps at FF on one endpoint |
+| `wcs_top-eco` | SIGNOFF OPEN (27 pass) | setup -37.3 ps on 141 endpoints, 17 / 4 slew pins at SS / TT, hold -1.5 ps at FF on one endpoint; `levels` open on the partition ECO's OPEN |
 
 Own checks: all pass except flat timing (slow `func` setup -2.8 ps on the
 drain crossbar; hold and DR-10 pass) and flat timing of the ECO, both open
