@@ -685,6 +685,20 @@ to within 10 um. On release 1.0's partition ECO that round took setup from
 register clock pin at TT from 62.2 to 46.6 ps, for 1.30% of the instances
 changed in all (``runs/wcs_vrf-eco-3.rst``).
 
+On the top's ECO the round also buffers the drivers of long first nets
+before its repair (``flow/common/pin_buffer.tcl``): a partition's output
+reaches the top through the view's clock-to-output arc, which grows by about
+2 ps a fF at SS, and one drain pin whose net to its first buffer the second
+route had lengthened from 13.6 to 24.5 fF lost 51 ps. Each partition output
+pin under 40 ps of setup and each logic cell on a setup path under the
+round's 15 ps margin whose nearest load lies over 40 um away gets a BUFx12f
+at the pin. A net that the slew step gives one strong buffer at its driver
+takes a repeater halfway as well where its farthest load lies over 120 um
+away. On the trials of ``runs/wcs_top-eco-4.rst`` the top ECO's setup went
+from -29.4 ps to between +1.4 and -17.6 ps and its slew pins to none, for
+4.86% of the instances changed in all; what is left is the wire delay of a
+few long drain nets that each second route lays anew.
+
 The ECO's review, the timing of the structures that the requirements name
 as the update's risk (the bank-to-operand crossbar, the request fanout to
 the bank SRAMs, the swap crossbars) before and after the update, is in the

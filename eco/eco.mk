@@ -222,6 +222,19 @@ $(ECO_TOP_FIRST)/6_final.gds: $(ECO_TOP_FIRST)/5_1_grt.odb
 # again before the route.
 ECO_TOP_FINAL_SETUP_PERCENT ?= 0.2
 ECO_TOP_FINAL_HOLD_PERCENT ?= 0.2
+# A buffer at each partition output pin whose first net runs over 40 um and
+# whose setup slack on the first route is under 40 ps, and at each logic
+# cell on a setup path under the round's 15 ps margin whose first net runs
+# over 40 um (flow/common/pin_buffer.tcl): on top ECO 3 the second route
+# lengthened one partition pin's net by 11 fF and cost its path 51 ps.
+ECO_TOP_PIN_BUFFER_CELL ?= BUFx12f_ASAP7_75t_SL
+ECO_TOP_PIN_BUFFER_SPAN ?= 40
+ECO_TOP_PIN_BUFFER_MARGIN ?= 40
+ECO_TOP_PIN_BUFFER_CELL_MARGIN ?= 15
+# A net that the round buffers for slew with a lone strong buffer at its
+# driver takes a repeater halfway too where its farthest load lies over
+# 120 um away (flow/common/slew_extracted.tcl).
+ECO_TOP_SLEW_REPEAT ?= 120
 ECO_TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(ECO_TOP_WORK)/$(kind)/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT))
 ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_BUFFER_REMOVAL=1 \
                      ROUTE_REPAIR_PRE_TCL=$(CURDIR)/flow/wcs_top/route_layers.tcl \
@@ -232,9 +245,15 @@ ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_
                      ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
                      ROUTE_REPAIR_SETUP_PERCENT=$(ECO_TOP_FINAL_SETUP_PERCENT) \
                      ROUTE_REPAIR_HOLD_PERCENT=$(ECO_TOP_FINAL_HOLD_PERCENT) \
+                     ROUTE_REPAIR_PIN_BUFFER_CELL=$(ECO_TOP_PIN_BUFFER_CELL) \
+                     ROUTE_REPAIR_PIN_BUFFER_SPAN=$(ECO_TOP_PIN_BUFFER_SPAN) \
+                     ROUTE_REPAIR_PIN_BUFFER_MARGIN=$(ECO_TOP_PIN_BUFFER_MARGIN) \
+                     ROUTE_REPAIR_PIN_BUFFER_CELL_MARGIN=$(ECO_TOP_PIN_BUFFER_CELL_MARGIN) \
+                     SLEW_EXTRACTED_REPEAT=$(ECO_TOP_SLEW_REPEAT) \
                      ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*'
 
-$(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_FIRST)/6_final.gds $(CURDIR)/flow/common/route_repair.tcl
+$(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_FIRST)/6_final.gds $(CURDIR)/flow/common/route_repair.tcl \
+                                 $(CURDIR)/flow/common/pin_buffer.tcl $(CURDIR)/flow/common/slew_extracted.tcl
 	mkdir -p $(ECO_TOP_FINAL_DIRS)
 	cp -rp $(ECO_TOP_WORK)/objects/asap7/wcs_top/$(ECO_TOP_VARIANT)/. $(ECO_TOP_WORK)/objects/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT)/
 	cp $(ECO_TOP_FIRST)/5_2_route.odb $(ECO_TOP_RESULTS)/5_0_first_route.odb

@@ -442,3 +442,30 @@ router's total. Each run has a short record in this folder.
      - pass (top on 456 of 2,280 windows)
      - not read
      - ``clean-pass-4.rst``
+   * - wcs_top ECO 4a: ECO 3 with buffers at partition output pins whose first net runs over 40 um (``build/eco-top13``)
+     - ECO repair round to GDS, sign-off of timing, layout and frozen groups
+     - -7.8
+     - -27.1
+     - +10.1 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_top-eco-4.rst``
+   * - wcs_top ECO 4b: 4a with buffers at logic cells on setup paths too (``build/eco-top14``)
+     - ECO repair round to GDS, sign-off of timing, layout and frozen groups, flat timing of the ECO
+     - +1.4
+     - 0
+     - +9.9 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_top-eco-4.rst``
+   * - wcs_top ECO 4c: 4b with slew repeaters halfway on lone-driver nets over 120 um (``build/eco-top15``)
+     - ECO repair round to GDS, sign-off of timing, layout and frozen groups, flat timing of the ECO
+     - -17.6
+     - -48.4
+     - +9.9 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_top-eco-4.rst``

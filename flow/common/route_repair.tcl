@@ -91,6 +91,11 @@ if {$clock_sinks} {
   source [file join [file dirname [info script]] clock_leaf_size.tcl]
   clock_sink_find
 }
+# Buffers at partition output pins with a long first net, where the level
+# asks for them (the top's ECO round)
+if {[info exists ::env(ROUTE_REPAIR_PIN_BUFFER_CELL)] && $::env(ROUTE_REPAIR_PIN_BUFFER_CELL) ne ""} {
+  source [file join [file dirname [info script]] pin_buffer.tcl]
+}
 if {![info exists ::env(ROUTE_REPAIR_SLEW_EXTRACTED)] || $::env(ROUTE_REPAIR_SLEW_EXTRACTED)} {
   source [file join [file dirname [info script]] slew_extracted.tcl]
 }

@@ -31,6 +31,14 @@ set slew_span [expr {$slew_span * $slew_dbu}]
 # the start of a run over a partition still gave 366 ps at its far end (top
 # route 8's placement, variant final5).
 set slew_drive_cell [expr {[info exists ::env(SLEW_EXTRACTED_DRIVE_CELL)] ? $::env(SLEW_EXTRACTED_DRIVE_CELL) : "BUFx12f_ASAP7_75t_L"}]
+# A lone driver's wire longer than SLEW_EXTRACTED_REPEAT um (driver to its
+# farthest load), where set, takes a repeater halfway as well: on top ECO 4
+# a BUFx12f beside a store SRAM's output drove four fill select gates 180 um
+# away, whose edges read 329, under 320 and 350 ps after three second routes.
+set slew_repeat ""
+if {[info exists ::env(SLEW_EXTRACTED_REPEAT)] && $::env(SLEW_EXTRACTED_REPEAT) ne ""} {
+  set slew_repeat [expr {$::env(SLEW_EXTRACTED_REPEAT) * $slew_dbu}]
+}
 foreach cell [list $slew_cell $slew_drive_cell] {
   if {![llength [get_lib_cells -quiet $cell]]} {
     error "slew_extracted: no cell $cell in the libraries"
@@ -142,6 +150,7 @@ if {[info exists ::env(SLEW_EXTRACTED_HOLD_SPAN)] && $::env(SLEW_EXTRACTED_HOLD_
 }
 
 set slew_buffers 0
+set slew_repeats 0
 set slew_fixed 0
 set slew_skipped 0
 
@@ -208,11 +217,38 @@ foreach job $slew_jobs {
     }
   } else {
     lassign $driver_point x y
-    insert_buffer -buffer_cell $slew_drive_cell -load_pins [lmap load $loads {lindex $load 0}] \
+    set load_pins [lmap load $loads {lindex $load 0}]
+    set far 0
+    foreach load $loads {
+      set far [expr {max($far, abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y))}]
+    }
+    if {$slew_repeat ne "" && $far > $slew_repeat} {
+      # A repeater halfway between the driver and the loads' centroid drives
+      # the loads, and the strong buffer at the driver drives the repeater.
+      set n [llength $loads]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / $n}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / $n}]
+      insert_buffer -buffer_cell $slew_drive_cell -load_pins $load_pins \
+        -location [list [expr {($x + $cx) / 2.0 / $slew_dbu}] [expr {($y + $cy) / 2.0 / $slew_dbu}]] \
+        -buffer_name slew_repeat -net_name slew_repeat_net
+      incr slew_buffers
+      incr slew_repeats
+      set repeater ""
+      foreach iterm [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set repeater [$iterm getInst]
+        }
+      }
+      if {$repeater eq ""} {
+        error "slew_extracted: no repeater found after its insertion"
+      }
+      set load_pins [get_pins [$repeater getName]/A]
+    }
+    insert_buffer -buffer_cell $slew_drive_cell -load_pins $load_pins \
       -location [list [expr {double($x) / $slew_dbu}] [expr {double($y) / $slew_dbu}]] \
       -buffer_name slew_drive -net_name slew_drive_net
     incr slew_buffers
   }
   incr slew_fixed
 }
-puts "slew_extracted: $slew_buffers buffers ($slew_cell for groups, $slew_drive_cell next to a driver) on $slew_fixed nets, $slew_skipped nets left to the clock tree or with no driver or load"
+puts "slew_extracted: $slew_buffers buffers ($slew_cell for groups, $slew_drive_cell next to a driver, $slew_repeats of them halfway) on $slew_fixed nets, $slew_skipped nets left to the clock tree or with no driver or load"
