@@ -28,20 +28,23 @@ middle region. The placed pictures of the first pass are
 **Release 1.0 is commit cf6386c** (`doc/release.rst`, `runs/clean-pass-3.rst`):
 the partition signed off from a clean checkout; the top and both ECOs did not.
 
-**Clean run 4, commit 3deff20** (`runs/clean-pass-4.rst`), one `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone: release 1.0's flow with M7 kept whole
-for the top's global route.
+**Clean run 5, commit dacc672** (`runs/clean-pass-5.rst`), one `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone, started at 03:28 on 2026-12-27:
+the flow of the trials top route 11 and ECO 3 of both levels, whose
+databases it repeats exactly. At this commit the run had reached the top's
+ECO; what it had given:
 
 | configuration | verdict | open or failed |
 |---|---|---|
 | `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none |
-| `wcs_top` | SIGNOFF FAIL (28 pass) | only the stale pending row for setup: every timing item passes (setup +1.1 ps, hold +9.1 ps at FF, no slew pin); `slack` run again without the row passes (PARTIAL) |
-| `wcs_vrf-eco` | SIGNOFF OPEN (26 pass) | release 1.0's ECO: setup -7.4 ps, 5 slew pins at SS, one TT clock pin at 62.2 ps |
-| `wcs_top-eco` | SIGNOFF OPEN (27 pass) | setup -37.3 ps on 141 endpoints, 17 / 4 slew pins at SS / TT, hold -1.5 ps at FF on one endpoint; `levels` open on the partition ECO's OPEN |
+| `wcs_top` | **SIGNOFF PASS** (29 checks pass) | none: setup +7.5 ps, hold +9.1 ps at FF, no slew pin, DRC, LVS and `levels` pass |
+| `wcs_vrf-eco` | running at this commit | |
+| `wcs_top-eco` | running at this commit | |
+| own checks | not yet run by the clean run | |
 
-Own checks: all pass except flat timing (slow `func` setup -2.8 ps on the
-drain crossbar; hold and DR-10 pass) and flat timing of the ECO, both open
-under their rows.
+So both levels of the frozen design are signed off from a clean checkout.
+Clean run 4 (commit 3deff20, `runs/clean-pass-4.rst`) had signed off the
+partition and failed the top only on a stale pending row.
 
 **The current flow (commits 232b5d9 and ca5c22d)** adds a 15 ps setup margin
 to the top's repair round and a repair round on each level's routed ECO. Its
@@ -54,16 +57,29 @@ counts), are not clean runs:
 | partition ECO 3 (`runs/wcs_vrf-eco-3.rst`) | timing, layout and frozen groups pass: setup +4.2 ps, no slew pin, TT clock pins 46.6 ps, 1.30% changed |
 | top ECO 3 (`runs/wcs_top-eco-3.rst`) | setup -29.4 ps on 6 drain endpoints, 2 / 2 / 2 slew pins, hold +9.7 ps, 4.70% changed; flat setup -35.7 ps, flat hold and DR-10 pass |
 
-So neither the top nor the ECOs are signed off from a clean checkout yet. A
-`make signoff` at the current commit is the next run; `signoff/pending` holds
-the rows that the trials predict for it (the top ECO's setup and slew, flat
-timing of the ECO).
+**Commit b597c1e** adds two steps to the top ECO's round: a strong buffer
+at the driver of each long first net on the drain paths (partition output
+pins and logic cells under the setup margin), and a repeater halfway on
+long nets that the slew step buffers at their driver
+(`runs/wcs_top-eco-4.rst`, trials from ECO 3's first route):
+
+| trial | result |
+|---|---|
+| top ECO 4a, partition pins only | setup -7.8 ps (5 endpoints), no slew pin, hold +10.1 ps, 4.80% changed |
+| top ECO 4b, partition pins and logic cells | setup +1.4 ps, 2 / 2 / 2 slew pins (350.3 ps), hold +9.9 ps, 4.81% changed; flat setup -1.7 ps |
+| top ECO 4c, 4b and the slew repeaters (the flow of b597c1e) | setup -17.6 ps (5 endpoints, `u_vrf0` bit 192), no slew pin, hold +9.9 ps, 4.86% changed; flat setup -21.5 ps |
+
+The worst endpoint moves with how the round's second route lays a few long
+drain nets between the frozen top's repeaters, more than with the steps.
+`signoff/pending` holds the rows that 4c predicts for the next clean run
+(the top ECO's setup, flat timing of the ECO); none of these trials is a
+clean run.
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
-Figures below are from the release run (release 1.0) unless the row names clean run 4 or a trial.
+Figures below are from the release run (release 1.0) unless the row names clean run 4, clean run 5 or a trial.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,16 +106,16 @@ Figures below are from the release run (release 1.0) unless the row names clean 
 | SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, release run |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, release run |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 92.4 ps at worst (a clock gate copy), none over | `make clock-report-vrf`, release run |
-| top setup, SS, extracted, sign-off | 0 | +1.1 ps (drain data into the store); release run: -34.4 ps; top route 11 (trial): +7.5 ps | clean run 4; `runs/wcs_top-route-11.rst` |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.1 ps at FF) | clean run 4 |
-| top port registers within 5% of the mean clock arrival | 45.45 ps | 14.3 ps at SS (none of 41 over) | clean run 4 |
-| top register clock pin slew at TT | 60 ps | 42.1 ps (none over) | clean run 4 |
-| top pins over the slew limit, every corner | none | none (worst 307.6 ps at SS); release run: 5 / 4 / 4 | clean run 4 |
+| top setup, SS, extracted, sign-off | 0 | +7.5 ps (drain data into the store); clean run 4: +1.1 ps; release run: -34.4 ps | clean run 5 |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.1 ps at FF) | clean run 5 |
+| top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
+| top register clock pin slew at TT | 60 ps | 43.5 ps (none over) | clean run 5 |
+| top pins over the slew limit, every corner | none | none (worst 305.8 ps at SS); release run: 5 / 4 / 4 | clean run 5 |
 | flat timing across both levels, slow `func` | 0 | setup -2.8 ps (drain crossbar), hold +11.4 ps; top route 11 (trial): +2.7 ps | `make flat-timing`, clean run 4; `runs/wcs_top-route-11.rst` |
 | flat timing, fast `func` and `shift` | 0 | hold +2.8 ps and +1.0 ps | `make flat-timing`, clean run 4 |
 | partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -38.2 to +19.5 ps at SS, -21.1 to +16.8 ps at FF | `make flat-timing`, clean run 4 |
-| top static IR drop | 2.0% | 0.82% (worst rail) | clean run 4 |
-| top LVS, routing, DRC | clean | pass (DRC on 456 of 2,280 windows, as the command chooses) | clean run 4 |
+| top static IR drop | 2.0% | 0.82% (worst rail) | clean run 5 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; DRC on 456 of 2,280 windows, as the command chooses, LVS, routing, equivalence, bench, mutants, coverage, `levels` among them) | clean run 5 |
 | top power (workload, TT) | none given | 330.4 mW | release run |
 | top instances of its own | about 18,000 | 35,299 logic cells routed, beside 4 partitions and 8 store macros (route 4: 27,156) | `make check-targets-top`, release run |
 | top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, release run |
@@ -130,13 +146,13 @@ Figures below are from the release run (release 1.0) unless the row names clean 
   late derate (354.2 ps mean port register at sign-off) against about
   250 ps.
 - The top's drain data from the outer partitions into the store is its
-  tightest path: +1.1 ps at sign-off and -2.8 ps in flat timing in clean
-  run 4, +7.5 ps and +2.7 ps on top route 11 with the round's 15 ps setup
-  margin. The release run's misses there (-34.4 ps, 5 / 4 / 4 slew pins)
-  came from crossing nets that the global route sent round the partitions
-  (`runs/wcs_top-route-10.rst`), which M7 kept whole for the global route
-  removed. The top's sign-off of clean run 4 failed only on its stale
-  pending row for setup.
+  tightest path: +7.5 ps at sign-off in clean run 5 (+2.7 ps in flat timing
+  of the same databases on top route 11), with the round's 15 ps setup
+  margin; +1.1 ps and -2.8 ps in clean run 4 without it. The release run's
+  misses there (-34.4 ps, 5 / 4 / 4 slew pins) came from crossing nets that
+  the global route sent round the partitions (`runs/wcs_top-route-10.rst`),
+  which M7 kept whole for the global route removed. With 10% more wire
+  capacitance (the ECO) this path misses, see below.
 - The top's tree cannot bring its registers and the partitions together at
   both corners: the chain's buffers fall to about half their delay at FF and
   the partitions' insertion to 64%. DR-10 still holds, because the four
@@ -160,18 +176,23 @@ Figures below are from the release run (release 1.0) unless the row names clean 
   incrementally routed design stops the resizer with EST-0104
   (`runs/wcs_vrf-clock-tree-1.rst`), so clock leaf drivers are sized after
   the repair round's last timing query.
-- Both ECOs take up every signal wire and route again, and in the current
-  flow each repairs once more on its routed result. Clean run 4 ran the ECOs
-  without that round: the partition's ECO missed setup by 7.4 ps on the
-  request fanout, with 5 slew pins at SS and one TT clock pin at 62.2 ps,
-  and the top's missed setup by 37.3 ps on 141 endpoints with 17 / 4 slew
-  pins. With the round (trials ECO 3 of both levels) the partition's ECO
-  passes its timing, layout and frozen groups, and the top's misses setup
-  by 29.4 ps on the drain data of `u_vrf0` bit 192 and `u_vrf3` bit 194,
-  whose partition pin drives 27.2 fF of wire to its first buffer, with 2
-  slew pins at each corner; the top ECO has used 4.70% of its 5% budget of
-  changed instances. Sign-off's equivalence passes on both ECOs (each ECO
-  netlist against the frozen design's synthesis).
+- Both ECOs take up every signal wire and route again, and each repairs
+  once more on its routed result. Clean run 4 ran the ECOs without that
+  round: the partition's ECO missed setup by 7.4 ps on the request fanout,
+  with 5 slew pins at SS and one TT clock pin at 62.2 ps, and the top's
+  missed setup by 37.3 ps on 141 endpoints with 17 / 4 slew pins. With the
+  round (trials ECO 3 of both levels, the flow of clean run 5) the
+  partition's ECO passes its timing, layout and frozen groups, and the
+  top's misses setup by 29.4 ps on the drain data of `u_vrf0` bit 192 and
+  `u_vrf3` bit 194 with 2 slew pins at each corner. With buffers at the
+  drivers of long first nets and slew repeaters (commit b597c1e, trials ECO
+  4a to 4c) the top ECO's setup reads between +1.4 and -17.6 ps, as the
+  round's second route lays a few long drain nets between the frozen top's
+  repeaters, and 4.86% of the 5% budget of changed instances is used. The
+  round takes up and routes every signal net again; keeping the first
+  route's wires on nets it does not change, or holding the drain nets to the
+  upper layers, is the next attempt. Sign-off's equivalence passes on both
+  ECOs (each ECO netlist against the frozen design's synthesis).
 - The register move of the ECO's round (a register behind a slow frozen
   clock leaf pulled toward its driver) moved one register in the partition
   trial; its data paths are not repaired again after the move.
@@ -193,9 +214,9 @@ Figures below are from the release run (release 1.0) unless the row names clean 
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- The trials of the current flow (top route 11, ECO 3 of both levels) were
-  not run from a clean checkout; the scan checks, hand-off and the own
-  checks of the ECO ran on clean run 4's layouts, not on them.
+- The top ECO steps of commit b597c1e (trials ECO 4a to 4c) have not been
+  run from a clean checkout, nor DRC, LVS, equivalence or the bench on their
+  layouts.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
