@@ -443,10 +443,12 @@ Open items
      - the hand-off of the release run misses by 34.4 ps at SS on the drain
        data into the store, whose crossing nets the global route sent round
        the partitions; with M7 whole for the global route the clean run of
-       commit 3deff20 meets it (+1.1 ps, ``runs/clean-pass-4.rst``)
+       commit 3deff20 meets it (+1.1 ps, ``runs/clean-pass-4.rst``), and the
+       clean run of commit dacc672 signs the whole top off (+7.5 ps, SIGNOFF
+       PASS, ``runs/clean-pass-5.rst``); neither is a release
    * - top slew
      - 5, 4 and 4 pins over 320 ps at SS, TT and FF in the release run, on
-       the same nets; none in the clean run of commit 3deff20
+       the same nets; none in the clean runs of commits 3deff20 and dacc672
    * - top insertion delay
      - store SRAMs 789.9 ps behind ``clk`` at SS against a target of about
        450 ps (release run)
@@ -471,7 +473,9 @@ Open items
      - setup -137.1 ps (release run), -37.3 ps (clean run of 3deff20) and
        -29.4 ps with the repair round on the routed ECO (trial,
        ``runs/wcs_top-eco-3.rst``), on the drain data into the store; 2 slew
-       pins at each corner on that trial
+       pins at each corner on that trial; between +1.4 and -17.6 ps with
+       buffers at the drivers of long first nets (trials,
+       ``runs/wcs_top-eco-4.rst``)
    * - repair on the routed database
      - its estimate was about 29 ps optimistic on the swap-in paths and let
        25 slews through, so it repairs with a 10 ps setup and a 15% slew
