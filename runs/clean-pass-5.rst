@@ -54,9 +54,30 @@ bench, gate-level simulation, coverage, mutants, crossings, constraints,
 clocks, IR and ``levels`` on the partition's PASS among them. The figures
 are top route 11's (``runs/wcs_top-route-11.rst``).
 
-ECOs and own checks
--------------------
+ECO of the partition (``wcs_vrf-eco``)
+--------------------------------------
 
-At the commit that added this record the run had reached the top's ECO (its
-first route) and the partition ECO's sign-off, and had run no own check;
-their results were not in yet.
+The ECO of partition ECO 3 (``runs/wcs_vrf-eco-3.rst``), now signed off
+whole::
+
+  SIGNOFF PASS wcs_vrf-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  setup/func/SS   +4.2 ps, u_issue.wb_valid_q into g_channel[0] write_data_d[53] (request fanout)
+  hold/func/FF    +2.5 ps
+  slew            0 pins over (worst 309.3 ps at SS); TT clock pins 46.6 ps; port registers 34.4 ps
+  IR drop         0.91% (VSS); frozen items pass; DRC on 62 of 308 windows, LVS, equivalence pass
+
+ECO of the top and own checks
+-----------------------------
+
+At the commit that added this part the run was routing the top's ECO and
+had run no own check. ``make flat-timing`` was run apart, from the working
+copy (its flat timing scripts are those of dacc672), on this run's frozen
+databases (``FLAT_TOP_RESULTS`` and ``FLAT_VRF_RESULTS`` in the clean
+folder, out folder ``/var/cache/wcs-build/c5-flat``, 2 sessions of one
+thread); it passes::
+
+  slow func   setup +2.7 ps (drain crossbar), hold +11.4 ps
+  fast func   hold +2.8 ps;  fast shift hold +1.6 ps
+  DR-10       -38.1..+19.7 ps at SS, -21.0..+16.6 ps at FF
+
+That is not the run's own check, which comes after the top's ECO.

@@ -38,11 +38,12 @@ ECO; what it had given:
 |---|---|---|
 | `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none |
 | `wcs_top` | **SIGNOFF PASS** (29 checks pass) | none: setup +7.5 ps, hold +9.1 ps at FF, no slew pin, DRC, LVS and `levels` pass |
-| `wcs_vrf-eco` | running at this commit | |
-| `wcs_top-eco` | running at this commit | |
-| own checks | not yet run by the clean run | |
+| `wcs_vrf-eco` | **SIGNOFF PASS** (29 checks pass) | none: setup +4.2 ps, hold +2.5 ps at FF, no slew pin, TT clock pins 46.6 ps, frozen items, DRC and LVS pass |
+| `wcs_top-eco` | running at this commit | its trial, top ECO 3, missed setup by 29.4 ps with 2 slew pins a corner (`signoff/pending` of dacc672) |
+| own checks | not yet run by the clean run | `make flat-timing` run apart on the run's frozen databases passes: slow `func` setup +2.7 ps, hold +11.4 / +2.8 / +1.6 ps (slow, fast `func`, fast `shift`), DR-10 -38.1..+19.7 ps at SS |
 
-So both levels of the frozen design are signed off from a clean checkout.
+So both levels of the frozen design and the partition's ECO are signed off
+from a clean checkout.
 Clean run 4 (commit 3deff20, `runs/clean-pass-4.rst`) had signed off the
 partition and failed the top only on a stale pending row.
 
