@@ -17,7 +17,7 @@ trial variant `treefinal12`, which `make picture-vrf-routed
 VRF_FINAL_VARIANT=treefinal12` drew): eight register bank macros in one row
 as four pairs whose pins face the shared channels, request decode on the
 west, operand registers on the east, the swap buses from the north face on
-M5 and M6. The routed top of clean run 4 (`make picture-top-routed` on that
+M5 and M6. The routed top of clean run 5 (`make picture-top-routed` on that
 run's top) is `doc/wcs_top_routed.png`: the four partitions as abstracts
 with the swap buses crossing them on M7, the store and swap logic in the
 middle region. The placed pictures of the first pass are
