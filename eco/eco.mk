@@ -235,6 +235,12 @@ ECO_TOP_PIN_BUFFER_CELL_MARGIN ?= 15
 # driver takes a repeater halfway too where its farthest load lies over
 # 120 um away (flow/common/slew_extracted.tcl).
 ECO_TOP_SLEW_REPEAT ?= 120
+# Repeaters halfway on the long two-pin buffer nets of setup paths under the
+# margin, at most ECO_TOP_PIN_BUFFER_MIDPOINT_MAX of them. Off (empty): trial
+# 4d with 100 um moved the worst endpoint to another bit and spent the budget
+# to 4.98% (runs/wcs_top-eco-4.rst).
+ECO_TOP_PIN_BUFFER_MIDPOINT ?=
+ECO_TOP_PIN_BUFFER_MIDPOINT_MAX ?= 25
 ECO_TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(ECO_TOP_WORK)/$(kind)/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT))
 ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_BUFFER_REMOVAL=1 \
                      ROUTE_REPAIR_PRE_TCL=$(CURDIR)/flow/wcs_top/route_layers.tcl \
@@ -250,6 +256,8 @@ ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_
                      ROUTE_REPAIR_PIN_BUFFER_MARGIN=$(ECO_TOP_PIN_BUFFER_MARGIN) \
                      ROUTE_REPAIR_PIN_BUFFER_CELL_MARGIN=$(ECO_TOP_PIN_BUFFER_CELL_MARGIN) \
                      SLEW_EXTRACTED_REPEAT=$(ECO_TOP_SLEW_REPEAT) \
+                     ROUTE_REPAIR_PIN_BUFFER_MIDPOINT=$(ECO_TOP_PIN_BUFFER_MIDPOINT) \
+                     ROUTE_REPAIR_PIN_BUFFER_MIDPOINT_MAX=$(ECO_TOP_PIN_BUFFER_MIDPOINT_MAX) \
                      ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*'
 
 $(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_FIRST)/6_final.gds $(CURDIR)/flow/common/route_repair.tcl \

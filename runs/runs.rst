@@ -469,6 +469,15 @@ router's total. Each run has a short record in this folder.
      - 0 router violations
      - not read
      - ``wcs_top-eco-4.rst``
+   * - wcs_top ECO 4d: 4c with repeaters halfway on long two-pin buffer nets of setup paths (``build/eco-top16``)
+     - ECO repair round to GDS, sign-off of timing, layout and frozen groups
+     - -19.8
+     - -38.7
+     - +10.0 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_top-eco-4.rst``
    * - clean run 5: clean ``make signoff`` of commit dacc672 (the flow of top route 11 and ECO 3 of both levels)
      - GDS and whole sign-off of both levels and of the partition's ECO; the top's ECO was running when this row was written
      - partition +12.7, top +7.5, partition ECO +4.2

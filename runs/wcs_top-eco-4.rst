@@ -113,14 +113,24 @@ these few long nets of the drain path anew each time, and the three trials'
 worst endpoints (-7.8, +1.4 and -17.6 ps) move with it more than with the
 steps that differ between them.
 
+A fourth trial, 4d (``build/eco-top16``), added repeaters halfway on the
+long two-pin buffer nets of the setup paths under the 15 ps margin (nets
+over 100 um, at most 25, the worst slack first; ``pin_buffer.tcl`` with
+``ECO_TOP_PIN_BUFFER_MIDPOINT=100``, off by default). Its setup read
+-19.8 ps on 3 endpoints, now the drain data of ``u_vrf0`` bit 49 into store
+``bank[0].macro[0]``, with no slew pin, hold +10.0 ps at FF and 4.98% of
+the instances changed (1,756: 920 added, 448 removed, 388 resized): the
+worst endpoint moved to another bit rather than closing, and the budget was
+all but spent, so the flow leaves this step off.
+
 Result
 ------
 
 The buffers at the drivers of long first nets take the top ECO's setup from
 -29.4 ps to between +1.4 and -17.6 ps and its flat setup from -35.7 to
 between -1.7 and -21.5 ps, and the repeaters take the slew pins to none;
-none of the three trials passes every timing item. The flow keeps both steps
-(4c). What is left is the wire delay of the drain path's long nets between
+none of the four trials passes every timing item. The flow keeps both steps
+of 4c and leaves 4d's repeaters off. What is left is the wire delay of the drain path's long nets between
 the frozen top's repeaters, which each second route of the round sets anew
 because it takes up and routes every signal net again: a step that keeps
 the first route's wires on nets that the round did not change, or that

@@ -91,6 +91,41 @@ proc pin_buffer_candidates {pins span_um margin} {
   return $found
 }
 
+# Buffers and inverters on those paths that drive one load more than span_um
+# away: a dict from net name to {pin slack distance-um x-um y-um}, the
+# buffer going halfway between the driver and its load
+proc pin_buffer_midpoints {pins span_um margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[dict exists $found [$net getName]]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    set pbox [$iterm getBBox]
+    set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+    set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        set lbox [$load getBBox]
+        set lx [expr {([$lbox xMin] + [$lbox xMax]) / 2}]
+        set ly [expr {([$lbox yMin] + [$lbox yMax]) / 2}]
+      }
+    }
+    set d [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$d <= $span_um * $dbu} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $margin} continue
+    dict set found [$net getName] [list [get_full_name $pin] $slack [expr {$d / double($dbu)}] \
+                                     [expr {($px + $lx) / 2.0 / $dbu}] [expr {($py + $ly) / 2.0 / $dbu}]]
+  }
+  return $found
+}
+
 set pin_buffer_span $::env(ROUTE_REPAIR_PIN_BUFFER_SPAN)
 set pin_buffer_margin $::env(ROUTE_REPAIR_PIN_BUFFER_MARGIN)
 # Logic cells on the paths take the margin of ROUTE_REPAIR_PIN_BUFFER_CELL_MARGIN
@@ -136,6 +171,22 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
 set pin_buffer_list [dict merge [pin_buffer_candidates $pin_buffer_pins $pin_buffer_span $pin_buffer_cell_margin] \
                        $pin_buffer_blocks]
 
+# Repeaters halfway on the paths' long two-pin buffer nets, where
+# ROUTE_REPAIR_PIN_BUFFER_MIDPOINT (um) is set, at most
+# ROUTE_REPAIR_PIN_BUFFER_MIDPOINT_MAX of them, the worst slack first
+set pin_buffer_midpoint_count 0
+if {[info exists ::env(ROUTE_REPAIR_PIN_BUFFER_MIDPOINT)] && $::env(ROUTE_REPAIR_PIN_BUFFER_MIDPOINT) ne ""} {
+  set midpoints [pin_buffer_midpoints $pin_buffer_pins $::env(ROUTE_REPAIR_PIN_BUFFER_MIDPOINT) $pin_buffer_cell_margin]
+  set midpoints [lsort -real -index {1 1} -stride 2 $midpoints]
+  set midpoints [lrange $midpoints 0 [expr {2 * $::env(ROUTE_REPAIR_PIN_BUFFER_MIDPOINT_MAX) - 1}]]
+  foreach {net item} $midpoints {
+    if {![dict exists $pin_buffer_list $net]} {
+      dict set pin_buffer_list $net $item
+      incr pin_buffer_midpoint_count
+    }
+  }
+}
+
 set pin_buffer_report [expr {[info exists ::env(ROUTE_REPAIR_PIN_BUFFER_REPORT)] && $::env(ROUTE_REPAIR_PIN_BUFFER_REPORT)}]
 set pin_buffer_count 0
 dict for {net item} $pin_buffer_list {
@@ -148,5 +199,6 @@ dict for {net item} $pin_buffer_list {
 }
 puts "pin_buffer: [dict size $pin_buffer_list] drivers with a first net over $pin_buffer_span um:\
   [dict size $pin_buffer_blocks] block pins under $pin_buffer_margin ps,\
-  [expr {[dict size $pin_buffer_list] - [dict size $pin_buffer_blocks]}] cells under $pin_buffer_cell_margin ps;\
+  [expr {[dict size $pin_buffer_list] - [dict size $pin_buffer_blocks] - $pin_buffer_midpoint_count}] cells under $pin_buffer_cell_margin ps,\
+  $pin_buffer_midpoint_count repeaters halfway;\
   $pin_buffer_count buffers inserted"
