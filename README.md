@@ -69,6 +69,7 @@ long nets that the slew step buffers at their driver
 | top ECO 4a, partition pins only | setup -7.8 ps (5 endpoints), no slew pin, hold +10.1 ps, 4.80% changed |
 | top ECO 4b, partition pins and logic cells | setup +1.4 ps, 2 / 2 / 2 slew pins (350.3 ps), hold +9.9 ps, 4.81% changed; flat setup -1.7 ps |
 | top ECO 4c, 4b and the slew repeaters (the flow of b597c1e) | setup -17.6 ps (5 endpoints, `u_vrf0` bit 192), no slew pin, hold +9.9 ps, 4.86% changed; flat setup -21.5 ps |
+| top ECO 4d, 4c and repeaters halfway on long buffer nets of the paths (off in the flow, commit 3157bad) | setup -19.8 ps (3 endpoints, `u_vrf0` bit 49), no slew pin, 4.98% changed |
 
 The worst endpoint moves with how the round's second route lays a few long
 drain nets between the frozen top's repeaters, more than with the steps.
@@ -187,7 +188,7 @@ Figures below are from the release run (release 1.0) unless the row names clean 
   top's misses setup by 29.4 ps on the drain data of `u_vrf0` bit 192 and
   `u_vrf3` bit 194 with 2 slew pins at each corner. With buffers at the
   drivers of long first nets and slew repeaters (commit b597c1e, trials ECO
-  4a to 4c) the top ECO's setup reads between +1.4 and -17.6 ps, as the
+  4a to 4d) the top ECO's setup reads between +1.4 and -19.8 ps, as the
   round's second route lays a few long drain nets between the frozen top's
   repeaters, and 4.86% of the 5% budget of changed instances is used. The
   round takes up and routes every signal net again; keeping the first
@@ -215,7 +216,7 @@ Figures below are from the release run (release 1.0) unless the row names clean 
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- The top ECO steps of commit b597c1e (trials ECO 4a to 4c) have not been
+- The top ECO steps of commit b597c1e (trials ECO 4a to 4d) have not been
   run from a clean checkout, nor DRC, LVS, equivalence or the bench on their
   layouts.
 
