@@ -113,7 +113,10 @@ shows the fix. Rows R2-1 to R2-5 come from a second review of the plan.
        clean ``make signoff`` of commit d81c058 the offsets are -37.1 to
        +18.9 ps at SS and -25.8 to +26.1 ps at FF (``runs/clean-pass-2.rst``),
        and on top route 7 -39.0 to +20.2 ps and -26.0 to +18.4 ps
-       (``runs/wcs_top-route-7.rst``).
+       (``runs/wcs_top-route-7.rst``). In the flat timing of clean run 5
+       (commit dacc672, release 1.1) they are -38.1 to +19.7 ps at SS and
+       -21.0 to +16.6 ps at FF, with setup and hold met in both modes
+       (``runs/clean-pass-5.rst``).
    * - R2-1
      - A fill alone while execution reads bank 0 for 20 cycles: row 1 is
        written before row 0 and returns a credit, so the top sends row 6,

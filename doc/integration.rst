@@ -10,7 +10,16 @@ the eight store macros, the swap controller, the crossbars and the ring stop.
 Signal wires use M2 to M7, M7 also carries supply straps, and M8 and M9 form
 the supply mesh, so the parent should plan no routes over the block.
 
-Release 1.0 (commit cf6386c, Flinders-WCS release 1.0) is built by one
+Release 1.1 (commit dacc672, Flinders-WCS releases, section Release 1.1)
+is built by one ``make signoff`` from a clean checkout, clean run 5
+(``runs/clean-pass-5.rst``): the partition, the top and the partition's
+ECO read SIGNOFF PASS, and the top's ECO stays open on setup (-29.4 ps on
+the drain data into the store) and on two slew pins. Its hand-off folders
+(``make handoff``, ``make handoff-eco``) supersede release 1.0's; the top
+ECO's are not signed off. The figures below were written for release 1.0
+and name their runs; where release 1.1 changes them, the item says so.
+
+Release 1.0 (commit cf6386c, Flinders-WCS releases, section Release 1.0) was built by one
 ``make signoff`` from a clean checkout, the release run. In it the partition
 reads SIGNOFF PASS; the top reads SIGNOFF OPEN on setup (-34.4 ps on the
 drain data into the store) and slew (5 pins at SS), and both kit-update
@@ -444,8 +453,8 @@ Open items
        data into the store, whose crossing nets the global route sent round
        the partitions; with M7 whole for the global route the clean run of
        commit 3deff20 meets it (+1.1 ps, ``runs/clean-pass-4.rst``), and the
-       clean run of commit dacc672 signs the whole top off (+7.5 ps, SIGNOFF
-       PASS, ``runs/clean-pass-5.rst``); neither is a release
+       clean run of commit dacc672, release 1.1, signs the whole top off
+       (+7.5 ps, SIGNOFF PASS, ``runs/clean-pass-5.rst``)
    * - top slew
      - 5, 4 and 4 pins over 320 ps at SS, TT and FF in the release run, on
        the same nets; none in the clean runs of commits 3deff20 and dacc672

@@ -1,5 +1,100 @@
-Flinders-WCS release 1.0
-========================
+Flinders-WCS releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit dacc672: the frozen design of both levels, the
+kit-update ECO of both levels, and the hand-off views of both versions, all
+built by one ``make signoff`` from a fresh clone of that commit, clean run 5::
+
+  git clone <repository> clean-1.2 && cd clean-1.2
+  make signoff SIGNOFF_FLAGS=--record
+
+The run, its figures and its folders are recorded in
+``runs/clean-pass-5.rst``; the sign-off rows that ``--record`` wrote are in
+``runs/signoff.csv`` (names ``wcs_vrf``, ``wcs_top``, ``wcs_vrf-eco``,
+``wcs_top-eco``). The partition's route stages ran on 6 threads
+(``VRF_ROUTE_THREADS`` default), the top's on 4 and 6, the ECOs' on 4; the
+routes repeat exactly at these thread counts.
+
+**The frozen design of both levels and the partition's ECO are signed off.**
+The top's ECO is not: it misses setup on the drain data into the store and
+the slew limit on two pins, under its rows in ``signoff/pending`` of that
+commit. The release goes on from this run's routed databases; those of the
+top's ECO are not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - open or failed items
+   * - ``wcs_vrf``
+     - SIGNOFF PASS, 28 checks pass
+     - none (setup +12.7 ps, hold +1.2 ps at FF)
+   * - ``wcs_top``
+     - SIGNOFF PASS, 29 checks pass
+     - none (setup +7.5 ps, hold +9.1 ps at FF, no slew pin, DRC, LVS and
+       ``levels`` pass)
+   * - ``wcs_vrf-eco``
+     - SIGNOFF PASS, 29 checks pass
+     - none (setup +4.2 ps, hold +2.5 ps at FF, no slew pin, TT clock pins
+       46.6 ps, 1.30% of the instances changed)
+   * - ``wcs_top-eco``
+     - SIGNOFF OPEN, 28 checks pass
+     - ``slack``: setup -29.4 ps at SS on 6 drain endpoints (hold passes at
+       every corner); ``electrical``: 2 pins over the slew limit at SS, TT
+       and FF, worst 329.2 ps; both under their rows. Frozen items, DRC,
+       LVS, equivalence and ``levels`` pass; 4.70% of the instances changed
+
+Every own check and every self-test ran and passed, except flat timing of
+the ECO (``flat-timing-eco``: slow ``func`` setup -35.7 ps on the same drain
+data; hold and DR-10 pass), which stands open under its row. Flat timing of
+the frozen design passes in ``func`` and ``shift`` at SS and FF (setup
++2.7 ps, hold +1.6 ps at worst, DR-10 -38.1 to +19.7 ps).
+
+Closed in 1.1
+~~~~~~~~~~~~~
+
+- The top, every sign-off check from a clean checkout: setup +7.5 ps, hold
+  +9.1 ps at FF, no slew pin over (worst 305.8 ps), port registers within
+  13.8 ps, TT clock pins at most 43.5 ps, IR 0.82%, DRC, LVS, routing,
+  equivalence, the register comparison with the RTL, bench, gate-level
+  simulation, coverage, mutants, crossings and ``levels``.
+- Flat timing of the frozen design, setup and hold in both modes at both
+  corners, and DR-10.
+- The partition's ECO, every sign-off check (the repair round on the routed
+  ECO).
+
+Open in 1.1
+~~~~~~~~~~~
+
+- The top ECO's setup and slew (``wcs_top-eco:slack``,
+  ``wcs_top-eco:electrical``) and flat timing of the ECO
+  (``flat-timing-eco``): the drain data of ``u_vrf0`` bit 192 and
+  ``u_vrf3`` bit 194 into the store with 10% more wire capacitance.
+  Attempts: route 9's ECO -124.4 ps, release 1.0 -137.1 ps, clean run 4
+  -37.3 ps, the repair round on the routed ECO -29.4 ps (this release), and
+  after it, buffers at the drivers of long first nets (commit b597c1e,
+  trials +1.4 to -19.8 ps, ``runs/wcs_top-eco-4.rst``). 4.70% of the 5%
+  budget of changed instances is used.
+- Targets missed without a sign-off check: the partition's insertion delay
+  (about 380 ps at SS with the late derate, against about 250 ps) and the
+  top's (store SRAMs about 790 ps behind ``clk``, against about 450 ps).
+- The known weaknesses in the README's list stand, the SRAMs' typical-only
+  timing views among them.
+
+After commit dacc672
+~~~~~~~~~~~~~~~~~~~~
+
+Later commits are not part of release 1.1. b597c1e and 3157bad change the
+top ECO's repair round only (buffers at drivers of long first nets, slew
+repeaters, optional path repeaters, off by default), tried on trials ECO 4a
+to 4d; they have not been built from a clean checkout.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit cf6386c: the frozen design of both levels, the
 kit-update ECO of both levels, and the hand-off views of both versions, all
@@ -22,7 +117,7 @@ which are the best built from a clean checkout; those of the top and of both
 ECOs are not signed off.
 
 Sign-off of the release run
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +146,7 @@ Sign-off of the release run
        FF, worst 645.2 ps
 
 Own checks of the release run
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every own check and every self-test ran. They passed, except flat timing
 of both versions, which stands open under its rows in ``signoff/pending``:
@@ -85,7 +180,7 @@ of both versions, which stands open under its rows in ``signoff/pending``:
        (``shift`` -5.4 ps)
 
 Closed
-------
+~~~~~~
 
 - The partition: every sign-off check from a clean checkout, the first time
   for a full ``make signoff`` (setup +12.7 ps, hold +1.2 ps, no slew pin over,
@@ -105,7 +200,7 @@ Closed
 - The hand-off folders of both versions, built and checked by ``make``.
 
 Open
-----
+~~~~
 
 Every open item below stands in ``signoff/pending`` with its best figure and
 cause, and in the README.
@@ -138,7 +233,7 @@ cause, and in the README.
   timing views among them.
 
 After the release commit
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commits after cf6386c are not part of this release and have not been built
 from a clean checkout:

@@ -14,7 +14,7 @@ round on each level's routed ECO (variants ``final`` of ``eco/eco.mk``), the
 flow of the trials top route 11, partition ECO 3 and top ECO 3. It does not
 hold the top ECO steps of commit b597c1e (``runs/wcs_top-eco-4.rst``). The
 lock folder lay beside the clone, so ``lock`` was compared at every level.
-The run started at 03:28.
+The run started at 03:28 and ended at 10:40 with status 0.
 
 The built databases repeat the trials exactly: the top's first route read
 setup -50.24 ps, TNS -1,141.85 ps, hold -85.49 ps before its round, as top
@@ -66,18 +66,51 @@ whole::
   slew            0 pins over (worst 309.3 ps at SS); TT clock pins 46.6 ps; port registers 34.4 ps
   IR drop         0.91% (VSS); frozen items pass; DRC on 62 of 308 windows, LVS, equivalence pass
 
-ECO of the top and own checks
------------------------------
+Own checks
+----------
 
-At the commit that added this part the run was routing the top's ECO and
-had run no own check. ``make flat-timing`` was run apart, from the working
-copy (its flat timing scripts are those of dacc672), on this run's frozen
-databases (``FLAT_TOP_RESULTS`` and ``FLAT_VRF_RESULTS`` in the clean
-folder, out folder ``/var/cache/wcs-build/c5-flat``, 2 sessions of one
-thread); it passes::
+::
 
-  slow func   setup +2.7 ps (drain crossbar), hold +11.4 ps
-  fast func   hold +2.8 ps;  fast shift hold +1.6 ps
-  DR-10       -38.1..+19.7 ps at SS, -21.0..+16.6 ps at FF
+  PASS  xcheck
+  PASS  scan-shift-vrf, scan-shift-top   8 of 8 and 37 of 37 chains
+  PASS  scan-inputs-vrf, scan-inputs-top
+  PASS  flat-timing       slow func setup +2.7 ps (drain crossbar), hold +11.4 / +2.8 / +1.6 ps
+                          (slow, fast func, fast shift), DR-10 -38.1..+19.7 ps at SS, -21.0..+16.6 ps at FF
+  PASS  check-targets-vrf, check-targets-top   SLVT 5.9% and 7.8% of logic cells, channels 10.81 um
+  PASS  clock-report-vrf, clock-report-top     no clock-path pin over 100 ps
+  PASS  eco-check         no banned cell left, 355 changed, 1.30% of the frozen instances
+  PASS  eco-top-check     no banned cell left, 1,656 changed, 4.70%
+  OPEN  flat-timing-eco   slow func setup -35.7 ps (drain data into the store), under its row;
+                          hold passes (+2.5 ps at FF)
+  PASS  handoff-check, handoff-check-eco
 
-That is not the run's own check, which comes after the top's ECO.
+The self-tests of every own check passed, and the hand-off folders of both
+versions were built. ``make flat-timing`` run apart before, on the same
+databases, had given the same figures.
+
+ECO of the top (``wcs_top-eco``)
+--------------------------------
+
+The top's ECO of top ECO 3 (``runs/wcs_top-eco-3.rst``), the same instances
+changed (1,342 after the first repair, 1,656 after the round, 4.70%)::
+
+  setup/func/SS   -29.4 ps, u_vrf0/sw_out_data[192] into u_swap_store.bank[3].macro[1] wd_in[192];
+                  6 of 8,974 endpoints miss, 93.0 ps in all
+  hold            +28.0 ps at SS, +17.2 ps at TT, +9.7 ps at FF
+  slew            2 / 2 / 2 pins over at SS / TT / FF (_19650_/B1 and _20896_/B1, 329.2 ps at SS)
+  frozen items, equivalence, LVS, routing, bench, gate-level simulation, coverage, mutants, clocks, IR pass
+
+::
+
+  SIGNOFF OPEN wcs_top-eco (not signed off): 28 passed; open: slack, electrical;
+  not applicable: antenna, rebuilt, faults, record
+  DRC on 456 of 2,280 windows (3,742 s); levels passes on the partition ECO's PASS
+
+``slack`` and ``electrical`` stand under their rows of dacc672's
+``signoff/pending``, which the trial ECO 3 had predicted. The steps that
+came after this commit (b597c1e, ``runs/wcs_top-eco-4.rst``) are not in
+this run.
+
+The run ended at 10:40, 432 minutes after it started, with status 0: every
+configuration passed or stood open under its rows, and every own check
+passed or stood open under its row.

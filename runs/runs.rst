@@ -479,10 +479,10 @@ router's total. Each run has a short record in this folder.
      - not read
      - ``wcs_top-eco-4.rst``
    * - clean run 5: clean ``make signoff`` of commit dacc672 (the flow of top route 11 and ECO 3 of both levels)
-     - GDS and whole sign-off of both levels and of the partition's ECO; the top's ECO was running when this row was written
-     - partition +12.7, top +7.5, partition ECO +4.2
-     - 0
-     - partition +1.2, top +9.1 at FF
+     - GDS, ECO GDS and hand-off of both levels, whole sign-off (release 1.1)
+     - partition +12.7, top +7.5, ECOs +4.2 and -29.4
+     - frozen 0; top ECO -93.0
+     - partition +1.2, top +9.1 at FF; ECOs +2.5 and +9.7
      - 0
      - pass (top on 456 of 2,280 windows)
      - not read

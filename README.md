@@ -25,38 +25,28 @@ middle region. The placed pictures of the first pass are
 
 ## Status
 
-**Release 1.0 is commit cf6386c** (`doc/release.rst`, `runs/clean-pass-3.rst`):
-the partition signed off from a clean checkout; the top and both ECOs did not.
-
-**Clean run 5, commit dacc672** (`runs/clean-pass-5.rst`), one `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone, started at 03:28 on 2026-12-27:
-the flow of the trials top route 11 and ECO 3 of both levels, whose
-databases it repeats exactly. At this commit the run had reached the top's
-ECO; what it had given:
+**Release 1.1 is commit dacc672** (`doc/release.rst`, `runs/clean-pass-5.rst`):
+clean run 5, one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+that commit, started at 03:28 on 2026-12-27 and ended after about seven
+hours. It signs off the frozen design of both levels and the partition's
+ECO; the top's ECO stays open under its rows. Release 1.0 (commit cf6386c,
+`runs/clean-pass-3.rst`) had signed off the partition alone.
 
 | configuration | verdict | open or failed |
 |---|---|---|
 | `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none |
 | `wcs_top` | **SIGNOFF PASS** (29 checks pass) | none: setup +7.5 ps, hold +9.1 ps at FF, no slew pin, DRC, LVS and `levels` pass |
 | `wcs_vrf-eco` | **SIGNOFF PASS** (29 checks pass) | none: setup +4.2 ps, hold +2.5 ps at FF, no slew pin, TT clock pins 46.6 ps, frozen items, DRC and LVS pass |
-| `wcs_top-eco` | running at this commit | its trial, top ECO 3, missed setup by 29.4 ps with 2 slew pins a corner (`signoff/pending` of dacc672) |
-| own checks | not yet run by the clean run | `make flat-timing` run apart on the run's frozen databases passes: slow `func` setup +2.7 ps, hold +11.4 / +2.8 / +1.6 ps (slow, fast `func`, fast `shift`), DR-10 -38.1..+19.7 ps at SS |
+| `wcs_top-eco` | SIGNOFF OPEN (28 checks pass) | setup -29.4 ps on 6 drain endpoints, 2 / 2 / 2 slew pins (329.2 ps), both under their rows; hold +9.7 ps; frozen items, DRC, LVS, equivalence pass; 4.70% changed |
+| own checks | all pass but one | `flat-timing` passes (setup +2.7 ps, hold +1.6 ps at worst, DR-10 -38.1..+19.7 ps at SS); `flat-timing-eco` open under its row (setup -35.7 ps) |
 
-So both levels of the frozen design and the partition's ECO are signed off
-from a clean checkout.
-Clean run 4 (commit 3deff20, `runs/clean-pass-4.rst`) had signed off the
-partition and failed the top only on a stale pending row.
-
-**The current flow (commits 232b5d9 and ca5c22d)** adds a 15 ps setup margin
-to the top's repair round and a repair round on each level's routed ECO. Its
-trials, built to repeat what `make signoff` builds (same stages and thread
-counts), are not clean runs:
-
-| trial | result |
-|---|---|
-| top route 11 (`runs/wcs_top-route-11.rst`) | setup +7.5 ps, hold +9.1 ps, no slew pin; every sign-off check passes but `levels` and `record`, which a trial cannot give (DRC and LVS pass on the GDS merged again with the release partition; the trial's first merge had taken an older partition layout); flat timing passes in both modes, DR-10 -38.1..+19.5 ps |
-| partition ECO 3 (`runs/wcs_vrf-eco-3.rst`) | timing, layout and frozen groups pass: setup +4.2 ps, no slew pin, TT clock pins 46.6 ps, 1.30% changed |
-| top ECO 3 (`runs/wcs_top-eco-3.rst`) | setup -29.4 ps on 6 drain endpoints, 2 / 2 / 2 slew pins, hold +9.7 ps, 4.70% changed; flat setup -35.7 ps, flat hold and DR-10 pass |
+The flow of release 1.1 is that of the trials top route 11 and ECO 3 of
+both levels (commits 232b5d9 and ca5c22d: a 15 ps setup margin in the top's
+repair round, a repair round on each level's routed ECO), whose databases
+the run repeats exactly; their records are `runs/wcs_top-route-11.rst`,
+`runs/wcs_vrf-eco-3.rst` and `runs/wcs_top-eco-3.rst`. Clean run 4 (commit
+3deff20, `runs/clean-pass-4.rst`) had signed off the partition and failed
+the top only on a stale pending row.
 
 **Commit b597c1e** adds two steps to the top ECO's round: a strong buffer
 at the driver of each long first net on the drain paths (partition output
@@ -81,7 +71,7 @@ The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
-Figures below are from the release run (release 1.0) unless the row names clean run 4, clean run 5 or a trial.
+Figures below are from the run that each row names: "clean run 5" is release 1.1's run (commit dacc672), "release run" is release 1.0's (commit cf6386c); clean run 4 and the trials are named as such.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -113,9 +103,9 @@ Figures below are from the release run (release 1.0) unless the row names clean 
 | top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
 | top register clock pin slew at TT | 60 ps | 43.5 ps (none over) | clean run 5 |
 | top pins over the slew limit, every corner | none | none (worst 305.8 ps at SS); release run: 5 / 4 / 4 | clean run 5 |
-| flat timing across both levels, slow `func` | 0 | setup -2.8 ps (drain crossbar), hold +11.4 ps; top route 11 (trial): +2.7 ps | `make flat-timing`, clean run 4; `runs/wcs_top-route-11.rst` |
-| flat timing, fast `func` and `shift` | 0 | hold +2.8 ps and +1.0 ps | `make flat-timing`, clean run 4 |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -38.2 to +19.5 ps at SS, -21.1 to +16.8 ps at FF | `make flat-timing`, clean run 4 |
+| flat timing across both levels, slow `func` | 0 | setup +2.7 ps (drain crossbar), hold +11.4 ps; clean run 4: -2.8 ps | `make flat-timing`, clean run 5 |
+| flat timing, fast `func` and `shift` | 0 | hold +2.8 ps and +1.6 ps | `make flat-timing`, clean run 5 |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -38.1 to +19.7 ps at SS, -21.0 to +16.6 ps at FF | `make flat-timing`, clean run 5 |
 | top static IR drop | 2.0% | 0.82% (worst rail) | clean run 5 |
 | top whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; DRC on 456 of 2,280 windows, as the command chooses, LVS, routing, equivalence, bench, mutants, coverage, `levels` among them) | clean run 5 |
 | top power (workload, TT) | none given | 330.4 mW | release run |
@@ -127,11 +117,11 @@ Figures below are from the release run (release 1.0) unless the row names clean 
 | clock-path slew in the SDC, top | 100 ps | passes at every mode and corner (core tree 81.1 ps at worst, ring tree 69.8 ps) | `make clock-report-top`, release run |
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
-| partition ECO: no banned cell left, changed instances | none, at most 5% | none left (61 replaced), 0.95% (260 of 27,341) | `make eco-check`, release run |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 3.87%, no macro, partition or port moved; top ECO 3 (trial): 4.70% | `make eco-top-check`, clean run 4 |
-| partition ECO timing with the updated rules, sign-off | 0 | setup -7.4 ps (2 endpoints), hold +2.3 ps, 5 slew pins at SS, one TT clock pin at 62.2 ps; partition ECO 3 (trial, repair round on the routed ECO): setup +4.2 ps, no slew pin, TT clock pins 46.6 ps | clean run 4; `runs/wcs_vrf-eco-3.rst` |
-| top ECO timing with the updated rules, sign-off | 0 | setup -37.3 ps (141 endpoints), 17 / 4 slew pins at SS / TT (worst 350.0 ps), hold -1.5 ps at FF; top ECO 3 (trial): -29.4 ps (6 endpoints), 2 / 2 / 2 slew pins, hold +9.7 ps | clean run 4; `runs/wcs_top-eco-3.rst` |
-| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -41.1 ps / hold -7.3 ps; top ECO 3 (trial): -35.7 ps / +2.5 ps | `make flat-timing-eco`, clean run 4; `runs/wcs_top-eco-3.rst` |
+| partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.30% (355 changed: 262 added, 63 removed, 29 resized, 1 moved, the repair round on the routed ECO included); release run: 0.95% | `make eco-check`, clean run 5 |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 4.70% (1,656 changed: 769 added, 448 removed, 439 resized), no macro, partition or port moved; trials ECO 4a to 4d: 4.80 to 4.98% | `make eco-top-check`, clean run 5; `runs/wcs_top-eco-4.rst` |
+| partition ECO timing with the updated rules, sign-off | 0 | setup +4.2 ps, hold +2.5 ps at FF, no slew pin (worst 309.3 ps), TT clock pins 46.6 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 4: setup -7.4 ps, 5 slew pins | clean run 5 |
+| top ECO timing with the updated rules, sign-off | 0 | setup -29.4 ps (6 endpoints, drain data into the store), 2 / 2 / 2 slew pins (329.2 ps), hold +9.7 ps at FF; clean run 4: -37.3 ps; trials ECO 4a to 4d: +1.4 to -19.8 ps | clean run 5; `runs/wcs_top-eco-4.rst` |
+| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -35.7 ps / hold +2.5 ps; clean run 4: -41.1 / -7.3 ps; trials ECO 4b and 4c: -1.7 and -21.5 ps | `make flat-timing-eco`, clean run 5; `runs/wcs_top-eco-4.rst` |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck`, release run |
 
@@ -183,8 +173,7 @@ Figures below are from the release run (release 1.0) unless the row names clean 
   round: the partition's ECO missed setup by 7.4 ps on the request fanout,
   with 5 slew pins at SS and one TT clock pin at 62.2 ps, and the top's
   missed setup by 37.3 ps on 141 endpoints with 17 / 4 slew pins. With the
-  round (trials ECO 3 of both levels, the flow of clean run 5) the
-  partition's ECO passes its timing, layout and frozen groups, and the
+  round (clean run 5, release 1.1) the partition's ECO signs off, and the
   top's misses setup by 29.4 ps on the drain data of `u_vrf0` bit 192 and
   `u_vrf3` bit 194 with 2 slew pins at each corner. With buffers at the
   drivers of long first nets and slew repeaters (commit b597c1e, trials ECO
