@@ -12,7 +12,7 @@ in each partition, 44,872 of the top's own).
 
 ![Routed partition wcs_vrf](doc/wcs_vrf_routed.png)
 
-The routed partition of release 1.0 (its final netlist is byte for byte the
+The routed partition of releases 1.0 and 1.1 (its final netlist is byte for byte the
 trial variant `treefinal12`, which `make picture-vrf-routed
 VRF_FINAL_VARIANT=treefinal12` drew): eight register bank macros in one row
 as four pairs whose pins face the shared channels, request decode on the
