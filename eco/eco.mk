@@ -271,8 +271,21 @@ $(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_FIRST)/6_final.gds $(CURDIR)/flow/comm
 	$(MAKE) --no-print-directory -f $(ECO_MK) eco-top-check ECO_TOP_RESULT=$@ \
 	  ECO_TOP_CHECK_LOGS=$(ECO_TOP_WORK)/checks/$(ECO_TOP_FINAL_VARIANT)-repair || { mv $@ $(basename $@)-over.odb; exit 1; }
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_1_grt.odb
-	$(ECO_TOP_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Threshold swaps on the round's detailed route, which change no wire
+# (flow/common/route_vt.tcl): faster cells on data paths under
+# ECO_TOP_VT_SETUP_MARGIN, then a slower cell on the clock buffer of a store
+# macro whose data inputs still miss it, where the macro keeps
+# ECO_TOP_VT_HOLD_MARGIN of hold at the fast corner.
+ECO_TOP_VT_SETUP_MARGIN ?= 8
+ECO_TOP_VT_HOLD_MARGIN ?= 5
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_1_grt.odb $(CURDIR)/flow/common/route_vt.tcl
+	$(ECO_TOP_FINAL_ORFS) do-5_2_route
+	mv $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_round.odb
+	$(ECO_TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_vt.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
+	  ROUTE_VT_SETUP_MARGIN=$(ECO_TOP_VT_SETUP_MARGIN) ROUTE_VT_HOLD_MARGIN=$(ECO_TOP_VT_HOLD_MARGIN) \
+	  ROUTE_VT_SDC=$(CURDIR)/constraints/wcs_top.func.sdc
+	$(ECO_TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ECO_TOP_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
 	cp $(ECO_TOP_RESULTS)/6_1_merged.gds $@
 

@@ -43,6 +43,8 @@ handoff-eco:
 # one set of rules, so each corner gets a copy of the same SPEF under its own
 # name.
 HANDOFF_OUT = $(HANDOFF_DIR)/$(HANDOFF_KIND)/$(HANDOFF_LEVEL)
+# Scripts of the repair round and the last step that the ECO shares with the flow
+HANDOFF_ECO_ROUND = route_repair.tcl pin_buffer.tcl slew_extracted.tcl hold_pad.tcl clock_leaf_size.tcl route_vt.tcl
 HANDOFF_PART = $(HANDOFF_OUT).part
 HANDOFF_SDC_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(HANDOFF_LEVEL)/config.mk \
                   WORK_HOME=$(HANDOFF_DIR)/work/$(HANDOFF_KIND) FLOW_VARIANT=handoff NUM_CORES=$(HANDOFF_THREADS) \
@@ -71,9 +73,10 @@ handoff-level:
 	  grep '^handoff_sdc: ' $(HANDOFF_SDC_LOGS)/$(HANDOFF_LEVEL)_sdc_$$mode.log; \
 	done
 
-	$(if $(filter eco,$(HANDOFF_KIND)),mkdir -p $(HANDOFF_PART)/eco $(HANDOFF_PART)/flow/kit)
+	$(if $(filter eco,$(HANDOFF_KIND)),mkdir -p $(HANDOFF_PART)/eco $(HANDOFF_PART)/flow/kit $(HANDOFF_PART)/flow/common)
 	$(if $(filter eco,$(HANDOFF_KIND)),cp -p $(CURDIR)/eco/* $(HANDOFF_PART)/eco/)
 	$(if $(filter eco,$(HANDOFF_KIND)),cp -p $(CURDIR)/flow/kit/kit_changes.tcl $(HANDOFF_PART)/flow/kit/)
+	$(if $(filter eco,$(HANDOFF_KIND)),cp -p $(addprefix $(CURDIR)/flow/common/,$(HANDOFF_ECO_ROUND)) $(HANDOFF_PART)/flow/common/)
 
 	$(HANDOFF_PYTHON) $(CURDIR)/scripts/handoff_folder.py readme $(HANDOFF_PART) --level $(HANDOFF_LEVEL) \
 	  --kind $(HANDOFF_KIND) --target $(HANDOFF_TARGET) --results $(HANDOFF_RESULTS) --views $(HANDOFF_VIEWS) \

@@ -34,10 +34,17 @@ def last_line(path):
 
 
 # The ECO's scripts source the kit update's change list through a path relative
-# to themselves, so the folder keeps the project's layout for both.
+# to themselves, so the folder keeps the project's layout for both. The repair
+# round and the last step on the routed ECO are scripts of flow/common (the
+# list in flow/handoff.mk).
+ROUND_SCRIPTS = ("route_repair.tcl", "pin_buffer.tcl", "slew_extracted.tcl", "hold_pad.tcl",
+                 "clock_leaf_size.tcl", "route_vt.tcl")
+
+
 def eco_files(root):
     names = [os.path.join("eco", name) for name in sorted(os.listdir(os.path.join(root, "eco")))
              if os.path.isfile(os.path.join(root, "eco", name))]
+    names += [os.path.join("flow", "common", name) for name in ROUND_SCRIPTS]
     return names + [os.path.join("flow", "kit", "kit_changes.tcl")]
 
 
