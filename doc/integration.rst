@@ -186,8 +186,11 @@ in the middle region. From top route 8 on, the hub has one driver for each
 partition branch and one for a delay chain. Each branch is three BUFx12f and
 BUFx6f trims to a partition's clock pin, and the chain of BUFx6f (16 at the
 tree stage of top route 7) delays the top's own registers, gates and store
-SRAMs by about the partitions' insertion. The ring tree is made by the tree
-builder from the ``ring_clk`` pin. The structure is described in Flinders-WCS
+SRAMs by about the partitions' insertion. In the ECO version, the two store
+SRAMs of bank 3 take their clock through an RVT copy of their own buffer,
+about 8 ps later at SS than in the frozen version (useful skew for the drain
+data into them). The ring tree is made by the tree builder from the
+``ring_clk`` pin. The structure is described in Flinders-WCS
 plan, section Clocking.
 
 Every port budget counts from the mean clock arrival at the block's
@@ -484,7 +487,9 @@ Open items
        ``runs/wcs_top-eco-3.rst``), on the drain data into the store; 2 slew
        pins at each corner on that trial; between +1.4 and -17.6 ps with
        buffers at the drivers of long first nets (trials,
-       ``runs/wcs_top-eco-4.rst``)
+       ``runs/wcs_top-eco-4.rst``); +3.2 ps with threshold swaps on the
+       finished route, where flat timing reads -1.1 ps (trial,
+       ``runs/wcs_top-eco-5.rst``)
    * - repair on the routed database
      - its estimate was about 29 ps optimistic on the swap-in paths and let
        25 slews through, so it repairs with a 10 ps setup and a 15% slew

@@ -699,6 +699,19 @@ from -29.4 ps to between +1.4 and -17.6 ps and its slew pins to none, for
 4.86% of the instances changed in all; what is left is the wire delay of a
 few long drain nets that each second route lays anew.
 
+The top's ECO therefore ends with a step on the finished route that changes
+no wire (``flow/common/route_vt.tcl``). Cells of another threshold voltage
+have the same outline and pins, so the step swaps data cells on paths under
+8 ps to faster ones, and then gives a store macro whose write data still
+misses 8 ps a later capture edge: the buffer that drives its clock pin alone
+goes from LVT to RVT (about 8 ps later at SS, 4 ps at FF), where the macro's
+own launched paths keep 8 ps of setup and its inputs 5 ps of hold at FF. On
+the trial of ``runs/wcs_top-eco-5.rst`` it swapped five data cells and the
+clock buffers of both bank 3 macros, and took setup from -17.6 to +3.2 ps
+with hold at +7.0 ps at FF. The resizer's swaps take up the wires of the
+nets on a swapped cell, so the step makes its swaps again on a fresh copy
+of the route and checks that every wire is kept.
+
 The ECO's review, the timing of the structures that the requirements name
 as the update's risk (the bank-to-operand crossbar, the request fanout to
 the bank SRAMs, the swap crossbars) before and after the update, is in the

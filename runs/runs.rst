@@ -487,3 +487,30 @@ router's total. Each run has a short record in this folder.
      - pass (top on 456 of 2,280 windows)
      - not read
      - ``clean-pass-5.rst``
+   * - wcs_top ECO E2a: setup repair at 8 ps in the round's route session, changed nets routed again (``build/eco-top17``)
+     - ECO detailed route and the repair after it, to GDS
+     - -8.1
+     - -15.7
+     - +9.9 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_top-eco-5.rst``
+   * - wcs_top ECO E2b: as E2a at 12 ps (``build/eco-top18``)
+     - ECO detailed route and the repair after it, to GDS, sign-off of timing, layout and frozen groups
+     - +0.5
+     - 0
+     - +9.9 at FF
+     - not read
+     - 0 router violations
+     - not read
+     - ``wcs_top-eco-5.rst``
+   * - wcs_top ECO 5: threshold swaps on 4c's route, two store clock buffers to RVT (``build/eco-top19``)
+     - last step to GDS, whole sign-off, flat timing of the ECO
+     - +3.2
+     - 0
+     - +7.0 at FF
+     - not read
+     - pass (456 of 2,280 windows)
+     - not read
+     - ``wcs_top-eco-5.rst``

@@ -48,24 +48,31 @@ the run repeats exactly; their records are `runs/wcs_top-route-11.rst`,
 3deff20, `runs/clean-pass-4.rst`) had signed off the partition and failed
 the top only on a stale pending row.
 
-**Commit b597c1e** adds two steps to the top ECO's round: a strong buffer
-at the driver of each long first net on the drain paths (partition output
-pins and logic cells under the setup margin), and a repeater halfway on
-long nets that the slew step buffers at their driver
-(`runs/wcs_top-eco-4.rst`, trials from ECO 3's first route):
+**From commit 4ea30d2 every design check of the top ECO passes in trial**
+(top ECO 5, `runs/wcs_top-eco-5.rst`, not a clean run). After the round's detailed
+route, a last step (`flow/common/route_vt.tcl`) swaps cells to another
+threshold voltage of the same footprint, so that no wire changes: five data
+cells to SLVT, and the clock buffers of the two store macros of bank 3 from
+LVT to RVT, which moves their capture edge 8.3 ps later at SS (useful skew;
+the ECO's `[frozen]` table allows these buffers, `clk_sram_*`, and holds
+the rest of the clock tree). On the round of commit b597c1e (top ECO 4c,
+setup -17.6 ps) it gives:
 
-| trial | result |
+| check on top ECO 5 (`build/eco-top19`) | result |
 |---|---|
-| top ECO 4a, partition pins only | setup -7.8 ps (5 endpoints), no slew pin, hold +10.1 ps, 4.80% changed |
-| top ECO 4b, partition pins and logic cells | setup +1.4 ps, 2 / 2 / 2 slew pins (350.3 ps), hold +9.9 ps, 4.81% changed; flat setup -1.7 ps |
-| top ECO 4c, 4b and the slew repeaters (the flow of b597c1e) | setup -17.6 ps (5 endpoints, `u_vrf0` bit 192), no slew pin, hold +9.9 ps, 4.86% changed; flat setup -21.5 ps |
-| top ECO 4d, 4c and repeaters halfway on long buffer nets of the paths (off in the flow, commit 3157bad) | setup -19.8 ps (3 endpoints, `u_vrf0` bit 49), no slew pin, 4.98% changed |
+| whole sign-off of `wcs_top-eco` | 29 checks pass (DRC on 456 of 2,280 windows, LVS, routing, frozen items, equivalence, bench, gate-level simulation, mutants, IR among them); `levels` and `record` fail, as on any trial: no sign-off run of the trial had judged the partition ECO's GDS, and the figures differ from those that clean run 5 recorded. SIGNOFF FAIL, so not signed off |
+| setup / hold | +3.2 ps at SS (`u_vrf3` bit 194 into store bank 3) / +7.0 ps at FF |
+| changed instances | 4.88% (1,721 of the frozen 35,258) |
+| `make flat-timing-eco` | open: setup -1.1 ps on the same path, which flat timing reads 4.3 ps slower than the partition's view; hold +2.5 ps at FF |
 
-The worst endpoint moves with how the round's second route lays a few long
-drain nets between the frozen top's repeaters, more than with the steps.
-`signoff/pending` holds the rows that 4c predicts for the next clean run
-(the top ECO's setup, flat timing of the ECO); none of these trials is a
-clean run.
+Earlier attempts on the same databases are in `runs/wcs_top-eco-4.rst`
+(buffers at the drivers of long first nets, commit b597c1e: between +1.4
+and -19.8 ps) and `runs/wcs_top-eco-5.rst` (a setup repair inside the
+round's route session with the changed nets routed again: -8.1 and
++0.5 ps, 41 minutes more per run). `signoff/pending` now holds only the row
+of `flat-timing-eco`. The round and the last step repeat exactly at a fixed
+thread count, so a clean run at this commit is expected to build these
+databases; it has not been run.
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
@@ -118,10 +125,10 @@ Figures below are from the run that each row names: "clean run 5" is release 1.1
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.30% (355 changed: 262 added, 63 removed, 29 resized, 1 moved, the repair round on the routed ECO included); release run: 0.95% | `make eco-check`, clean run 5 |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 4.70% (1,656 changed: 769 added, 448 removed, 439 resized), no macro, partition or port moved; trials ECO 4a to 4d: 4.80 to 4.98% | `make eco-top-check`, clean run 5; `runs/wcs_top-eco-4.rst` |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 4.70% (1,656 changed: 769 added, 448 removed, 439 resized), no macro, partition or port moved; trials ECO 4a to 4d: 4.80 to 4.98%; trial ECO 5: 4.88% | `make eco-top-check`, clean run 5; `runs/wcs_top-eco-4.rst`, `runs/wcs_top-eco-5.rst` |
 | partition ECO timing with the updated rules, sign-off | 0 | setup +4.2 ps, hold +2.5 ps at FF, no slew pin (worst 309.3 ps), TT clock pins 46.6 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 4: setup -7.4 ps, 5 slew pins | clean run 5 |
-| top ECO timing with the updated rules, sign-off | 0 | setup -29.4 ps (6 endpoints, drain data into the store), 2 / 2 / 2 slew pins (329.2 ps), hold +9.7 ps at FF; clean run 4: -37.3 ps; trials ECO 4a to 4d: +1.4 to -19.8 ps | clean run 5; `runs/wcs_top-eco-4.rst` |
-| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -35.7 ps / hold +2.5 ps; clean run 4: -41.1 / -7.3 ps; trials ECO 4b and 4c: -1.7 and -21.5 ps | `make flat-timing-eco`, clean run 5; `runs/wcs_top-eco-4.rst` |
+| top ECO timing with the updated rules, sign-off | 0 | setup -29.4 ps (6 endpoints, drain data into the store), 2 / 2 / 2 slew pins (329.2 ps), hold +9.7 ps at FF; clean run 4: -37.3 ps; trials ECO 4a to 4d: +1.4 to -19.8 ps; trial ECO 5 (the current flow): +3.2 ps, hold +7.0 ps at FF, no slew pin | clean run 5; `runs/wcs_top-eco-4.rst`, `runs/wcs_top-eco-5.rst` |
+| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -35.7 ps / hold +2.5 ps; clean run 4: -41.1 / -7.3 ps; trials ECO 4b and 4c: -1.7 and -21.5 ps; trial ECO 5: -1.1 / +2.5 ps | `make flat-timing-eco`, clean run 5; `runs/wcs_top-eco-4.rst`, `runs/wcs_top-eco-5.rst` |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck`, release run |
 
@@ -175,15 +182,21 @@ Figures below are from the run that each row names: "clean run 5" is release 1.1
   missed setup by 37.3 ps on 141 endpoints with 17 / 4 slew pins. With the
   round (clean run 5, release 1.1) the partition's ECO signs off, and the
   top's misses setup by 29.4 ps on the drain data of `u_vrf0` bit 192 and
-  `u_vrf3` bit 194 with 2 slew pins at each corner. With buffers at the
-  drivers of long first nets and slew repeaters (commit b597c1e, trials ECO
-  4a to 4d) the top ECO's setup reads between +1.4 and -19.8 ps, as the
-  round's second route lays a few long drain nets between the frozen top's
-  repeaters, and 4.86% of the 5% budget of changed instances is used. The
-  round takes up and routes every signal net again; keeping the first
-  route's wires on nets it does not change, or holding the drain nets to the
-  upper layers, is the next attempt. Sign-off's equivalence passes on both
-  ECOs (each ECO netlist against the frozen design's synthesis).
+  `u_vrf3` bit 194 with 2 slew pins at each corner. The round's second route
+  lays a few long drain nets anew, so the top ECO's setup after it moved
+  between +1.4 and -19.8 ps with the round's steps (trials ECO 4a to 4d).
+  The current flow ends the top ECO with threshold swaps on the finished
+  route (trial ECO 5: +3.2 ps at sign-off), which leave 0.12% of the 5%
+  budget and no faster cell on the worst path; flat timing of the ECO
+  misses by 1.1 ps on that path. The store macros of bank 3 capture 8.3 ps
+  later at SS than the frozen tree had them, and their control inputs keep
+  +7.0 ps of hold at FF. Sign-off's equivalence passes on both ECOs (each
+  ECO netlist against the frozen design's synthesis).
+- OpenROAD's router crashed writing back a routed database that it had
+  read from disk (signal 11 in `dbWireEncoder::newPath`), and the resizer's
+  threshold swaps took up the wires of the nets on the swapped cells; the
+  last step therefore makes its swaps again on a fresh copy of the route
+  and fails if a net loses its wire (`runs/wcs_top-eco-5.rst`).
 - The register move of the ECO's round (a register behind a slow frozen
   clock leaf pulled toward its driver) moved one register in the partition
   trial; its data paths are not repaired again after the move.
@@ -205,9 +218,9 @@ Figures below are from the run that each row names: "clean run 5" is release 1.1
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- The top ECO steps of commit b597c1e (trials ECO 4a to 4d) have not been
-  run from a clean checkout, nor DRC, LVS, equivalence or the bench on their
-  layouts.
+- The top ECO steps since release 1.1 (commits b597c1e and later, trials
+  ECO 4 and 5) have not been run from a clean checkout. The clean run of
+  release 1.1 took 432 minutes; the current flow adds about 5 minutes.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
