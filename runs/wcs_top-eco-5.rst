@@ -183,5 +183,6 @@ store macros' clock buffers are at their slowest threshold, so
 ``flat-timing-eco`` stays open by 1.1 ps. None of these trials is a clean
 run; the clean ``make signoff`` at this commit is expected to give the same
 databases, since the round and the step repeat exactly at a fixed thread
-count. The folders of E2a and E2b were removed afterwards for disk space;
-ECO 5's (``build/eco-top19``, ``build/signoff/eco-top19``) is kept.
+count. The folders of E2a and E2b, with the what-if session's, were
+removed afterwards for disk space; ECO 5's (``build/eco-top19``,
+``build/signoff/eco-top19``) is kept.
