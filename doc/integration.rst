@@ -10,14 +10,25 @@ the eight store macros, the swap controller, the crossbars and the ring stop.
 Signal wires use M2 to M7, M7 also carries supply straps, and M8 and M9 form
 the supply mesh, so the parent should plan no routes over the block.
 
-Release 1.1 (commit dacc672, Flinders-WCS releases, section Release 1.1)
-is built by one ``make signoff`` from a clean checkout, clean run 5
+Release 1.2 (commit a156e12, Flinders-WCS releases, section Release 1.2)
+is built by one ``make signoff`` from a clean checkout, clean run 6
+(``runs/clean-pass-6.rst``): the partition, the top and the kit-update ECO
+of both levels read SIGNOFF PASS. The frozen design and the partition's ECO
+are those of release 1.1 byte for byte; the top's ECO now meets setup
+(+3.2 ps) with no slew pin, and only the project's flat timing of the ECO
+misses, by 1.1 ps on the drain data of ``u_vrf3`` bit 194 into store bank 3.
+Its hand-off folders (``make handoff``, ``make handoff-eco``) supersede
+those of the earlier releases. In the ECO version the clock buffers of the
+two bank-3 store macros (``clk_sram_6``, ``clk_sram_7``) are RVT, so those
+macros capture about 8.3 ps later at SS and 3.9 ps at FF than in the frozen
+version.
+
+Release 1.1 (commit dacc672) was built the same way, clean run 5
 (``runs/clean-pass-5.rst``): the partition, the top and the partition's
-ECO read SIGNOFF PASS, and the top's ECO stays open on setup (-29.4 ps on
-the drain data into the store) and on two slew pins. Its hand-off folders
-(``make handoff``, ``make handoff-eco``) supersede release 1.0's; the top
-ECO's are not signed off. The figures below were written for release 1.0
-and name their runs; where release 1.1 changes them, the item says so.
+ECO read SIGNOFF PASS, and the top's ECO stayed open on setup (-29.4 ps on
+the drain data into the store) and on two slew pins. The figures below were
+written for release 1.0 and name their runs; where a later release changes
+them, the item says so.
 
 Release 1.0 (commit cf6386c, Flinders-WCS releases, section Release 1.0) was built by one
 ``make signoff`` from a clean checkout, the release run. In it the partition
@@ -489,7 +500,8 @@ Open items
        buffers at the drivers of long first nets (trials,
        ``runs/wcs_top-eco-4.rst``); +3.2 ps with threshold swaps on the
        finished route, where flat timing reads -1.1 ps (trial,
-       ``runs/wcs_top-eco-5.rst``)
+       ``runs/wcs_top-eco-5.rst``, and clean run 6, release 1.2, where the
+       top's ECO reads SIGNOFF PASS)
    * - repair on the routed database
      - its estimate was about 29 ps optimistic on the swap-in paths and let
        25 slews through, so it repairs with a 10 ps setup and a 15% slew

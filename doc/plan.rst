@@ -710,7 +710,9 @@ the trial of ``runs/wcs_top-eco-5.rst`` it swapped five data cells and the
 clock buffers of both bank 3 macros, and took setup from -17.6 to +3.2 ps
 with hold at +7.0 ps at FF. The resizer's swaps take up the wires of the
 nets on a swapped cell, so the step makes its swaps again on a fresh copy
-of the route and checks that every wire is kept.
+of the route and checks that every wire is kept. The clean run of release 1.2
+built the same database, and the top's ECO reads SIGNOFF PASS there
+(``runs/clean-pass-6.rst``).
 
 The ECO's review, the timing of the structures that the requirements name
 as the update's risk (the bank-to-operand crossbar, the request fanout to

@@ -1,6 +1,89 @@
 Flinders-WCS releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit a156e12: the frozen design of both levels, the
+kit-update ECO of both levels, and the hand-off views of both versions, all
+built by one ``make signoff`` from a fresh clone of that commit, clean run 6::
+
+  git clone <repository> clean-1.3 && cd clean-1.3
+  make signoff SIGNOFF_FLAGS=--record
+
+The run, its figures and its folders are recorded in
+``runs/clean-pass-6.rst``; the sign-off rows that ``--record`` wrote are in
+``runs/signoff.csv``. The thread counts are those of release 1.1. The frozen
+design of both levels and the partition's ECO came out byte for byte as in
+release 1.1, and the top's ECO byte for byte as its trial ECO 5.
+
+**All four configurations read SIGNOFF PASS**: the frozen design of both
+levels and the kit-update ECO of both levels. Every own check passed except
+flat timing of the ECO, which misses setup by 1.1 ps and stands open under
+its row in ``signoff/pending`` of that commit. The ECO version is therefore
+not fully closed, since the design counts as signed off only when the own
+scripts pass as well. The release goes on from this run's routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - open or failed items
+   * - ``wcs_vrf``
+     - SIGNOFF PASS, 28 checks pass
+     - none (setup +12.7 ps, hold +1.2 ps at FF)
+   * - ``wcs_top``
+     - SIGNOFF PASS, 29 checks pass
+     - none (setup +7.5 ps, hold +9.1 ps at FF, no slew pin, DRC, LVS and
+       ``levels`` pass)
+   * - ``wcs_vrf-eco``
+     - SIGNOFF PASS, 29 checks pass
+     - none (setup +4.2 ps, hold +2.5 ps at FF, no slew pin, TT clock pins
+       46.6 ps, 1.30% of the instances changed)
+   * - ``wcs_top-eco``
+     - SIGNOFF PASS, 30 checks pass
+     - none (setup +3.2 ps, hold +7.0 ps at FF, no slew pin, frozen items
+       with the store macros' own clock buffers excepted, DRC, LVS,
+       equivalence and ``levels`` pass; 4.88% of the instances changed)
+
+Every own check and every self-test ran and passed, except flat timing of
+the ECO (``flat-timing-eco``): slow ``func`` setup -1.1 ps on the drain data
+of ``u_vrf3`` bit 194 into store bank 3, where sign-off's timing view of the
+partition reads +3.2 ps; hold (+2.5 ps at FF in ``func`` and ``shift``) and
+DR-10 (-38.7 to +19.1 ps at SS) pass. Flat timing of the frozen design
+passes as in release 1.1.
+
+Closed in 1.2
+~~~~~~~~~~~~~
+
+- The top's ECO, every sign-off check from a clean checkout: setup +3.2 ps
+  at SS, hold +7.0 ps at FF, no slew pin over (worst 305 ps), core port
+  registers within 14.4 ps, TT clock pins at most 43.3 ps, IR 0.83%, DRC,
+  LVS, routing, frozen items, equivalence, bench, gate-level simulation,
+  coverage, mutants and ``levels``, with 4.88% of the instances changed and
+  no banned cell, macro, partition or port moved. Its round buffers the
+  drivers of long first nets (commit b597c1e), and its last step swaps
+  threshold voltages on the finished route, the clock buffers of the two
+  bank-3 store macros among them (commit 4ea30d2).
+
+Open in 1.2
+~~~~~~~~~~~
+
+- Flat timing of the ECO (``flat-timing-eco``), setup -1.1 ps on the drain
+  data of ``u_vrf3`` bit 194 into store bank 3. Flat timing reads the
+  partition's own netlist and parasitics 4.3 ps slower than sign-off reads
+  its timing view on that path, the last step has no faster cell left on
+  it, and the bank's clock buffers are at their slowest threshold voltage.
+  Attempts: release 1.0 -140.4 ps, clean run 4 -41.1 ps, release 1.1
+  -35.7 ps, trials ECO 4b and 4c -1.7 and -21.5 ps, this release -1.1 ps.
+  0.12% of the top's 5% budget of changed instances is left.
+- Targets missed without a sign-off check: the partition's insertion delay
+  (about 380 ps at SS with the late derate, against about 250 ps) and the
+  top's (store SRAMs about 790 ps behind ``clk``, against about 450 ps).
+- The known weaknesses in the README's list stand, the SRAMs' typical-only
+  timing views among them.
+
 Release 1.1
 -----------
 
@@ -89,9 +172,9 @@ After commit dacc672
 ~~~~~~~~~~~~~~~~~~~~
 
 Later commits are not part of release 1.1. b597c1e and 3157bad change the
-top ECO's repair round only (buffers at drivers of long first nets, slew
-repeaters, optional path repeaters, off by default), tried on trials ECO 4a
-to 4d; they have not been built from a clean checkout.
+top ECO's repair round (buffers at drivers of long first nets, slew
+repeaters, optional path repeaters, off by default), and 4ea30d2 adds its
+last step; they were built from a clean checkout in release 1.2.
 
 Release 1.0
 -----------

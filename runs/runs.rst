@@ -514,3 +514,12 @@ router's total. Each run has a short record in this folder.
      - pass (456 of 2,280 windows)
      - not read
      - ``wcs_top-eco-5.rst``
+   * - clean run 6: clean ``make signoff`` of commit a156e12 (clean run 5's flow with the top ECO's round of b597c1e and last step of 4ea30d2)
+     - GDS, ECO GDS and hand-off of both levels, whole sign-off (release 1.2)
+     - partition +12.7, top +7.5, ECOs +4.2 and +3.2
+     - 0
+     - partition +1.2, top +9.1 at FF; ECOs +2.5 and +7.0
+     - 0
+     - pass (top and top ECO on 456 of 2,280 windows)
+     - not read
+     - ``clean-pass-6.rst``

@@ -25,60 +25,44 @@ middle region. The placed pictures of the first pass are
 
 ## Status
 
-**Release 1.1 is commit dacc672** (`doc/release.rst`, `runs/clean-pass-5.rst`):
-clean run 5, one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
-that commit, started at 03:28 on 2026-12-27 and ended after about seven
-hours. It signs off the frozen design of both levels and the partition's
-ECO; the top's ECO stays open under its rows. Release 1.0 (commit cf6386c,
-`runs/clean-pass-3.rst`) had signed off the partition alone.
+**Release 1.2 is commit a156e12** (`doc/release.rst`, `runs/clean-pass-6.rst`):
+clean run 6, one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+that commit, started at 16:59 on 2026-12-27 and ended 282 minutes later.
+**All four configurations read SIGNOFF PASS**, the kit-update ECO of both
+levels included. Every own check passes except flat timing of the ECO,
+which misses setup by 1.1 ps and stands open under its row in
+`signoff/pending`, so the ECO version is not fully closed: the design is
+signed off only when those scripts pass as well.
 
 | configuration | verdict | open or failed |
 |---|---|---|
-| `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none |
+| `wcs_vrf` | **SIGNOFF PASS** (28 checks pass) | none: setup +12.7 ps, hold +1.2 ps at FF |
 | `wcs_top` | **SIGNOFF PASS** (29 checks pass) | none: setup +7.5 ps, hold +9.1 ps at FF, no slew pin, DRC, LVS and `levels` pass |
-| `wcs_vrf-eco` | **SIGNOFF PASS** (29 checks pass) | none: setup +4.2 ps, hold +2.5 ps at FF, no slew pin, TT clock pins 46.6 ps, frozen items, DRC and LVS pass |
-| `wcs_top-eco` | SIGNOFF OPEN (28 checks pass) | setup -29.4 ps on 6 drain endpoints, 2 / 2 / 2 slew pins (329.2 ps), both under their rows; hold +9.7 ps; frozen items, DRC, LVS, equivalence pass; 4.70% changed |
-| own checks | all pass but one | `flat-timing` passes (setup +2.7 ps, hold +1.6 ps at worst, DR-10 -38.1..+19.7 ps at SS); `flat-timing-eco` open under its row (setup -35.7 ps) |
+| `wcs_vrf-eco` | **SIGNOFF PASS** (29 checks pass) | none: setup +4.2 ps, hold +2.5 ps at FF, no slew pin, TT clock pins 46.6 ps, frozen items, DRC and LVS pass; 1.30% changed |
+| `wcs_top-eco` | **SIGNOFF PASS** (30 checks pass) | none: setup +3.2 ps, hold +7.0 ps at FF, no slew pin, frozen items (with the store macros' own clock buffers excepted), DRC, LVS, equivalence and `levels` pass; 4.88% changed |
+| own checks | all pass but one | `flat-timing` passes (setup +2.7 ps, hold +1.6 ps at worst, DR-10 -38.1..+19.7 ps at SS); `flat-timing-eco` open under its row: setup -1.1 ps on `u_vrf3` bit 194 into store bank 3, hold +2.5 ps at FF, DR-10 -38.7..+19.1 ps at SS |
 
-The flow of release 1.1 is that of the trials top route 11 and ECO 3 of
-both levels (commits 232b5d9 and ca5c22d: a 15 ps setup margin in the top's
-repair round, a repair round on each level's routed ECO), whose databases
-the run repeats exactly; their records are `runs/wcs_top-route-11.rst`,
-`runs/wcs_vrf-eco-3.rst` and `runs/wcs_top-eco-3.rst`. Clean run 4 (commit
-3deff20, `runs/clean-pass-4.rst`) had signed off the partition and failed
-the top only on a stale pending row.
-
-**From commit 4ea30d2 every design check of the top ECO passes in trial**
-(top ECO 5, `runs/wcs_top-eco-5.rst`, not a clean run). After the round's detailed
-route, a last step (`flow/common/route_vt.tcl`) swaps cells to another
-threshold voltage of the same footprint, so that no wire changes: five data
-cells to SLVT, and the clock buffers of the two store macros of bank 3 from
-LVT to RVT, which moves their capture edge 8.3 ps later at SS (useful skew;
-the ECO's `[frozen]` table allows these buffers, `clk_sram_*`, and holds
-the rest of the clock tree). On the round of commit b597c1e (top ECO 4c,
-setup -17.6 ps) it gives:
-
-| check on top ECO 5 (`build/eco-top19`) | result |
-|---|---|
-| whole sign-off of `wcs_top-eco` | 29 checks pass (DRC on 456 of 2,280 windows, LVS, routing, frozen items, equivalence, bench, gate-level simulation, mutants, IR among them); `levels` and `record` fail, as on any trial: no sign-off run of the trial had judged the partition ECO's GDS, and the figures differ from those that clean run 5 recorded. SIGNOFF FAIL, so not signed off |
-| setup / hold | +3.2 ps at SS (`u_vrf3` bit 194 into store bank 3) / +7.0 ps at FF |
-| changed instances | 4.88% (1,721 of the frozen 35,258) |
-| `make flat-timing-eco` | open: setup -1.1 ps on the same path, which flat timing reads 4.3 ps slower than the partition's view; hold +2.5 ps at FF |
-
-Earlier attempts on the same databases are in `runs/wcs_top-eco-4.rst`
-(buffers at the drivers of long first nets, commit b597c1e: between +1.4
-and -19.8 ps) and `runs/wcs_top-eco-5.rst` (a setup repair inside the
-round's route session with the changed nets routed again: -8.1 and
-+0.5 ps, 41 minutes more per run). `signoff/pending` now holds only the row
-of `flat-timing-eco`. The round and the last step repeat exactly at a fixed
-thread count, so a clean run at this commit is expected to build these
-databases; it has not been run.
+The frozen design of both levels and the partition's ECO came out byte for
+byte as in release 1.1 (commit dacc672, clean run 5,
+`runs/clean-pass-5.rst`), which had left the top's ECO open on setup
+(-29.4 ps) and two slew pins. Release 1.2 adds two steps to the top's ECO:
+its round buffers the drivers of long first nets (commit b597c1e,
+`runs/wcs_top-eco-4.rst`), and a last step on the finished route
+(`flow/common/route_vt.tcl`, commit 4ea30d2, `runs/wcs_top-eco-5.rst`)
+swaps cells to another threshold voltage of the same footprint, so that no
+wire changes: five data cells to SLVT, and the clock buffers of the two
+store macros of bank 3 from LVT to RVT, which moves their capture edge
+8.3 ps later at SS (useful skew; the ECO's `[frozen]` table allows these
+buffers, `clk_sram_*`, and holds the rest of the clock tree). The top ECO
+of the clean run is byte for byte that of the trial ECO 5. Release 1.0
+(commit cf6386c, `runs/clean-pass-3.rst`) had signed off the partition
+alone.
 
 The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
-Figures below are from the run that each row names: "clean run 5" is release 1.1's run (commit dacc672), "release run" is release 1.0's (commit cf6386c); clean run 4 and the trials are named as such.
+Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -125,10 +109,10 @@ Figures below are from the run that each row names: "clean run 5" is release 1.1
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.30% (355 changed: 262 added, 63 removed, 29 resized, 1 moved, the repair round on the routed ECO included); release run: 0.95% | `make eco-check`, clean run 5 |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 4.70% (1,656 changed: 769 added, 448 removed, 439 resized), no macro, partition or port moved; trials ECO 4a to 4d: 4.80 to 4.98%; trial ECO 5: 4.88% | `make eco-top-check`, clean run 5; `runs/wcs_top-eco-4.rst`, `runs/wcs_top-eco-5.rst` |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 4.88% (1,721 changed: 892 added, 448 removed, 381 resized), no macro, partition or port moved; clean run 5: 4.70% | `make eco-top-check`, clean run 6 |
 | partition ECO timing with the updated rules, sign-off | 0 | setup +4.2 ps, hold +2.5 ps at FF, no slew pin (worst 309.3 ps), TT clock pins 46.6 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 4: setup -7.4 ps, 5 slew pins | clean run 5 |
-| top ECO timing with the updated rules, sign-off | 0 | setup -29.4 ps (6 endpoints, drain data into the store), 2 / 2 / 2 slew pins (329.2 ps), hold +9.7 ps at FF; clean run 4: -37.3 ps; trials ECO 4a to 4d: +1.4 to -19.8 ps; trial ECO 5 (the current flow): +3.2 ps, hold +7.0 ps at FF, no slew pin | clean run 5; `runs/wcs_top-eco-4.rst`, `runs/wcs_top-eco-5.rst` |
-| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -35.7 ps / hold +2.5 ps; clean run 4: -41.1 / -7.3 ps; trials ECO 4b and 4c: -1.7 and -21.5 ps; trial ECO 5: -1.1 / +2.5 ps | `make flat-timing-eco`, clean run 5; `runs/wcs_top-eco-4.rst`, `runs/wcs_top-eco-5.rst` |
+| top ECO timing with the updated rules, sign-off | 0 | setup +3.2 ps (drain data of `u_vrf3` bit 194 into store bank 3), hold +7.0 ps at FF, no slew pin (worst 305 ps at SS), whole sign-off SIGNOFF PASS (30 checks pass); clean run 5: -29.4 ps and 2 / 2 / 2 slew pins; clean run 4: -37.3 ps | clean run 6 |
+| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -1.1 ps (the same path) / hold +2.5 ps, DR-10 -38.7..+19.1 ps at SS; clean run 5: -35.7 / +2.5 ps; clean run 4: -41.1 / -7.3 ps | `make flat-timing-eco`, clean run 6 |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck`, release run |
 
@@ -177,21 +161,20 @@ Figures below are from the run that each row names: "clean run 5" is release 1.1
   the repair round's last timing query.
 - Both ECOs take up every signal wire and route again, and each repairs
   once more on its routed result. Clean run 4 ran the ECOs without that
-  round: the partition's ECO missed setup by 7.4 ps on the request fanout,
-  with 5 slew pins at SS and one TT clock pin at 62.2 ps, and the top's
-  missed setup by 37.3 ps on 141 endpoints with 17 / 4 slew pins. With the
-  round (clean run 5, release 1.1) the partition's ECO signs off, and the
-  top's misses setup by 29.4 ps on the drain data of `u_vrf0` bit 192 and
-  `u_vrf3` bit 194 with 2 slew pins at each corner. The round's second route
-  lays a few long drain nets anew, so the top ECO's setup after it moved
-  between +1.4 and -19.8 ps with the round's steps (trials ECO 4a to 4d).
-  The current flow ends the top ECO with threshold swaps on the finished
-  route (trial ECO 5: +3.2 ps at sign-off), which leave 0.12% of the 5%
-  budget and no faster cell on the worst path; flat timing of the ECO
-  misses by 1.1 ps on that path. The store macros of bank 3 capture 8.3 ps
-  later at SS than the frozen tree had them, and their control inputs keep
-  +7.0 ps of hold at FF. Sign-off's equivalence passes on both ECOs (each
-  ECO netlist against the frozen design's synthesis).
+  round and missed setup at both levels; with it (clean run 5) the
+  partition's ECO signs off and the top's missed by 29.4 ps on the drain
+  data into the store. The round's second route lays a few long drain nets
+  anew, so the top ECO's setup after it moved between +1.4 and -19.8 ps with
+  the round's steps (trials ECO 4a to 4d). The top ECO therefore ends with
+  threshold swaps on the finished route (clean run 6: +3.2 ps at
+  sign-off), which leave 0.12% of the 5% budget and no faster cell on
+  the worst path. Flat timing of the ECO misses by 1.1 ps on that
+  path (`u_vrf3` bit 194 into store bank 3), because flat timing reads the
+  partition's own netlist and parasitics about 4.3 ps slower than sign-off
+  reads its timing view there. The store macros of bank 3 capture 8.3 ps
+  later at SS than the frozen tree had them, and their inputs keep +7.0 ps
+  of hold at FF. Sign-off's equivalence passes on both ECOs (each ECO
+  netlist against the frozen design's synthesis).
 - OpenROAD's router crashed writing back a routed database that it had
   read from disk (signal 11 in `dbWireEncoder::newPath`), and the resizer's
   threshold swaps took up the wires of the nets on the swapped cells; the
@@ -218,9 +201,8 @@ Figures below are from the run that each row names: "clean run 5" is release 1.1
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- The top ECO steps since release 1.1 (commits b597c1e and later, trials
-  ECO 4 and 5) have not been run from a clean checkout. The clean run of
-  release 1.1 took 432 minutes; the current flow adds about 5 minutes.
+- A clean `make signoff` takes about five hours on this machine (clean
+  run 6: 282 minutes), longer than CI allows, so it runs outside CI.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
