@@ -3,10 +3,10 @@ make signoff from a clean checkout, second run
 
 One ``make signoff`` on a fresh clone of commit d81c058 (the partition's
 clock tree 5 with the mended repair round, and the top's own clock
-structure), in its own folder ``/var/cache/wcs-clean2/repo`` with its own
+structure), in a folder of its own outside the working copy with its own
 ``build/``, with the sign-off rows recorded::
 
-  git clone /work/main repo && cd repo
+  git clone . ../repo && cd ../repo
   make signoff SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=8
 
 The partition's route stages ran on 8 threads instead of the default 10, to

@@ -5,7 +5,7 @@ One ``make signoff`` on a fresh clone of commit cf6386c, in its own folder
 beside the working copy with its own ``build/``, with the sign-off rows
 recorded::
 
-  git clone /work/main clean-1.0 && cd clean-1.0
+  git clone . ../clean-1.0 && cd ../clean-1.0
   make signoff SIGNOFF_FLAGS=--record VRF_ROUTE_THREADS=6
 
 This is the release run of 1.0 (``doc/release.rst``). It built both levels

@@ -5,7 +5,7 @@ One ``make signoff`` on a fresh clone of commit 3deff20, in its own folder
 beside the working copy with its own ``build/``, with the sign-off rows
 recorded::
 
-  git clone /work/main clean-1.1 && cd clean-1.1
+  git clone . ../clean-1.1 && cd ../clean-1.1
   make signoff SIGNOFF_FLAGS=--record
 
 The commit is release 1.0's flow with two changes: the top's global route

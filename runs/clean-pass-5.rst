@@ -5,7 +5,7 @@ One ``make signoff`` on a fresh clone of commit dacc672, in its own folder
 beside the working copy with its own ``build/``, with the sign-off rows
 recorded::
 
-  git clone /work/main clean-1.2 && cd clean-1.2
+  git clone . ../clean-1.2 && cd ../clean-1.2
   make signoff SIGNOFF_FLAGS=--record
 
 The commit is clean run 4's flow (``runs/clean-pass-4.rst``) with a 15 ps

@@ -5,7 +5,7 @@ One ``make signoff`` on a fresh clone of commit a156e12, in its own folder
 beside the working copy with its own ``build/``, with the sign-off rows
 recorded::
 
-  git clone /work/main clean-1.3 && cd clean-1.3
+  git clone . ../clean-1.3 && cd ../clean-1.3
   make signoff SIGNOFF_FLAGS=--record
 
 The commit is clean run 5's flow (``runs/clean-pass-5.rst``) with two

@@ -1,11 +1,11 @@
 make signoff from a clean checkout
 ==================================
 
-One ``make signoff`` on a fresh clone of commit 3a9b1f1, in its own folder
-(``/var/cache/wcs-clean/repo``, with its own ``build/``), with the sign-off
-rows recorded::
+One ``make signoff`` on a fresh clone of commit 3a9b1f1, in a folder of its
+own outside the working copy (with its own ``build/``), with the sign-off rows
+recorded::
 
-  git clone /work/main repo && cd repo && make signoff SIGNOFF_FLAGS=--record
+  git clone . ../repo && cd ../repo && make signoff SIGNOFF_FLAGS=--record
 
 It built both levels from the RTL to GDS, ran ``signoff run`` on the
 partition beside the top's flow and then on the top, and then the project's

@@ -6,9 +6,9 @@ views written by the new ``flow/wcs_top/abstract.tcl`` and two changes to the
 top's flow, a repeater plan and a clock branch. We ran it to global route in a
 work folder of its own, judged it there, and ran the first detailed route::
 
-  make TOP_WORK=/work/main/build/topdev abstract-vrf-top
-  make TOP_WORK=/work/main/build/topdev TOP_CORES=8 TOP_ROUTE_CORES=8 report-grt-top
-  make TOP_WORK=/work/main/build/topdev TOP_CORES=8 TOP_ROUTE_CORES=8 route-top
+  make TOP_WORK=build/topdev abstract-vrf-top
+  make TOP_WORK=build/topdev TOP_CORES=8 TOP_ROUTE_CORES=8 report-grt-top
+  make TOP_WORK=build/topdev TOP_CORES=8 TOP_ROUTE_CORES=8 route-top
 
 ``TOP_CORES`` and ``TOP_ROUTE_CORES`` are new in ``flow/top.mk`` and keep
 their old values (4 and 6) unless given.
