@@ -332,3 +332,12 @@ flat-timing-eco:
 	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_VRF_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  FLAT_TOP_SPEF_slow=$(ECO_TOP_RESULTS)/6_final.spef FLAT_TOP_SPEF_fast=$(ECO_TOP_RESULTS)/6_final.spef \
 	  FLAT_VRF_SPEF_slow=$(ECO_RESULTS)/6_final.spef FLAT_VRF_SPEF_fast=$(ECO_RESULTS)/6_final.spef
+
+# Paths through the partition pins of the ECO, flat against the ECO's views
+.PHONY: view-compare-eco
+view-compare-eco:
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flat/flat.mk view-compare FLAT_SOURCE=flow FLAT_DIR=$(FLAT_ECO_DIR) \
+	  VIEW_COMPARE_VIEWS=$(ECO_TOP_VIEWS) \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_VRF_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  FLAT_TOP_SPEF_slow=$(ECO_TOP_RESULTS)/6_final.spef FLAT_TOP_SPEF_fast=$(ECO_TOP_RESULTS)/6_final.spef \
+	  FLAT_VRF_SPEF_slow=$(ECO_RESULTS)/6_final.spef FLAT_VRF_SPEF_fast=$(ECO_RESULTS)/6_final.spef

@@ -77,6 +77,29 @@ count-changes:
 	set -o pipefail; FROZEN_ODB=$(abspath $(FROZEN_ODB)) ECO_ODB=$(abspath $(ECO_ODB)) \
 	  $(CHECKS_OPENROAD) $(CURDIR)/scripts/count_changes.tcl 2>&1 | tee $(CHECKS_LOGS)/count_changes.log
 
+# Instances by kind on the routed databases of both levels and both versions,
+# written as the size table of the plan (doc/size-table.inc)
+SIZE_ECO_VRF_ODB ?= $(CURDIR)/build/eco/wcs_vrf/results/asap7/wcs_vrf/final/6_final.odb
+SIZE_ECO_TOP_ODB ?= $(CURDIR)/build/eco/wcs_top/results/asap7/wcs_top/final/6_final.odb
+SIZE_CAPTION ?= Instances by kind after routing
+SIZE_TABLE ?= $(CURDIR)/doc/size-table.inc
+size_count = SIZE_ODB=$(abspath $(1)) SIZE_LABEL='$(2)' SIZE_OUT=$(CHECKS_WORK)/size/$(3).tsv \
+  $(CHECKS_OPENROAD) $(CURDIR)/scripts/size_table.tcl > $(CHECKS_WORK)/size/$(3).log 2>&1 \
+  || { tail -3 $(CHECKS_WORK)/size/$(3).log; exit 1; }
+
+.PHONY: size-table
+size-table:
+	mkdir -p $(CHECKS_WORK)/size
+	$(call size_count,$(CHECK_VRF_ODB),frozen,vrf)
+	$(call size_count,$(SIZE_ECO_VRF_ODB),ECO,vrf_eco)
+	$(call size_count,$(CHECK_TOP_ODB),frozen,top)
+	$(call size_count,$(SIZE_ECO_TOP_ODB),ECO,top_eco)
+	grep -h 'buffers under other names' $(CHECKS_WORK)/size/*.log || true
+	python3 $(CURDIR)/scripts/size_table.py '$(SIZE_CAPTION)' \
+	  $(addprefix $(CHECKS_WORK)/size/,vrf.tsv vrf_eco.tsv top.tsv top_eco.tsv) > $(SIZE_TABLE).part
+	mv $(SIZE_TABLE).part $(SIZE_TABLE)
+	cat $(SIZE_TABLE)
+
 # Self-test: every check fails on a bad input, and for its own reason
 # The bad databases are written from the routed partition and the placed top.
 # The placed and tree stages live in each level's first variant: the variant

@@ -185,3 +185,34 @@ flat-timing-selftest: $(if $(filter place,$(FLAT_SOURCE)),$(FLAT_PLACE_NETLIST))
 	@rm -f $(FLAT_SELFTEST)/absent.spef
 	@$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -k -j $(FLAT_JOBS) flat-case-annotation_report $(FLAT_CASES:%=flat-case-%)
 	@echo "flat-timing-selftest: every bad input failed as expected"
+
+# Paths through the partition pins, flat against the partition views
+# The worst paths through partition pins are picked flat at each corner and
+# timed again on the views with the same top netlist and parasitics; the
+# tables split each path at the partition pin (flow/flat/view_compare.py).
+VIEW_COMPARE_DIR ?= $(FLAT_DIR)/view-compare
+VIEW_COMPARE_VIEWS ?= $(CURDIR)/build/wcs_top/abstract
+VIEW_COMPARE_COUNT ?= 10
+view_compare = CMP_SIDE=$(1) CMP_CORNER=$(2) CMP_OUT=$(VIEW_COMPARE_DIR)/$(1)-$(2) CMP_COUNT=$(VIEW_COMPARE_COUNT) \
+  CMP_PARTITIONS='$(FLAT_PARTITIONS)' CMP_LIBS='$(FLAT_LIBS_$(2))' CMP_VIEW_LIB=$(VIEW_COMPARE_VIEWS)/wcs_vrf_$(2).lib \
+  CMP_TOP_NETLIST=$(FLAT_TOP_NETLIST) CMP_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) CMP_VRF_NETLIST=$(FLAT_VRF_NETLIST) \
+  CMP_VRF_SPEF=$(FLAT_VRF_SPEF_$(2)) CMP_SDC=$(FLAT_SDC_func) $(3) \
+  timeout $(FLAT_TIMEOUT) $(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_SCRIPTS)/view_compare.tcl \
+  > $(VIEW_COMPARE_DIR)/$(1)-$(2).log 2>&1 && grep -q '^COMPARE DONE' $(VIEW_COMPARE_DIR)/$(1)-$(2).log \
+  || { tail -3 $(VIEW_COMPARE_DIR)/$(1)-$(2).log; exit 1; }
+
+.PHONY: view-compare
+view-compare:
+	mkdir -p $(VIEW_COMPARE_DIR)
+	( $(call view_compare,flat,slow) ) & slow=$$!; ( $(call view_compare,flat,fast) ) & fast=$$!; \
+	  wait $$slow && wait $$fast
+	( $(call view_compare,view,slow,CMP_SELECT=$(VIEW_COMPARE_DIR)/flat-slow) ) & slow=$$!; \
+	  ( $(call view_compare,view,fast,CMP_SELECT=$(VIEW_COMPARE_DIR)/flat-fast) ) & fast=$$!; \
+	  wait $$slow && wait $$fast
+	set -o pipefail; for session in slow:setup slow:hold fast:hold; do \
+	  corner=$${session%%:*}; check=$${session#*:}; \
+	  python3 $(FLAT_SCRIPTS)/view_compare.py $(VIEW_COMPARE_DIR)/flat-$$corner $(VIEW_COMPARE_DIR)/view-$$corner $$check \
+	    > $(VIEW_COMPARE_DIR)/$$corner-$$check.tsv || exit 1; \
+	  echo "view-compare: $$corner $$check in $(VIEW_COMPARE_DIR)/$$corner-$$check.tsv"; \
+	  cut -f1,15-17 $(VIEW_COMPARE_DIR)/$$corner-$$check.tsv | column -t; \
+	done
