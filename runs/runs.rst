@@ -523,3 +523,12 @@ router's total. Each run has a short record in this folder.
      - pass (top and top ECO on 456 of 2,280 windows)
      - not read
      - ``clean-pass-6.rst``
+   * - clock study 1: shallow trees for both levels on synthetic netlists (``flow/study/clock``)
+     - OpenSTA on the floorplans as built, no layout
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not read
+     - ``clock-study-1.rst``
