@@ -293,9 +293,12 @@ The context table
 ~~~~~~~~~~~~~~~~~
 
 Each of the 16 contexts has a state (0 free, 1 draining, 2 saved, 3 filling),
-a wave number and a home SIMD. Contexts 0 to 7 lie in store macro 0 and
-contexts 8 to 15 in store macro 1. Drain and fill of one swap can overlap
-only when their contexts are in different macros.
+a wave number, a home SIMD and a layout. Contexts 0 to 7 lie in store macro 0
+and contexts 8 to 15 in store macro 1. Drain and fill of one swap can overlap
+only when their contexts are in different macros. The home is the SIMD whose
+fills may take the context. The layout is the SIMD whose drain wrote its
+rows: row r lies in swap bank (r + layout) mod 4, and a fill on any SIMD
+reads each row from there. The layout cannot be read.
 
 On acceptance:
 
@@ -308,12 +311,12 @@ On acceptance:
   more free contexts (macro 0 on a tie). With a fill as well, the drain runs
   first and the fill starts when the drain is done.
 * The drain context becomes draining, with the drain wave and this SIMD as
-  home.
+  home and layout.
 
 A draining context becomes saved in the cycle of its drain-done strobe. A
 filling context becomes free once its last row has been read from the store,
 which is never later than the cycle of the fill-done strobe. A freed context
-keeps its wave and home fields, and only its state changes. A command in
+keeps its wave, home and layout, and only its state changes. A command in
 cycle t sees every change shown on the status ports up to cycle t+1, and
 the PREFETCH value in force before any posted write that lands in cycle
 t+1.
@@ -427,13 +430,39 @@ apart (frame start to frame start); a posted write that arrives while the one
 before is still on its way is dropped and sets STATUS bit 6.
 
 A MAP_ENTRY write sets the context's state, wave and home (from MAP_STAGE)
-at once. It is applied only when the written state is free or saved, the
-context is free or saved and no command takes it in the same cycle, no
-other context that is not free holds the written wave, and the command
-accepted in the same cycle does not drain that wave. Otherwise it is
-rejected and sets ERRORS bit 2. This settles a race between software and the
-swap controller: a write to a context that a command has just taken is
-rejected rather than applied.
+at once. A write to a saved context keeps its layout, so a context given a
+new home still fills with every row in place. A write to a free context also
+sets the layout to MAP_STAGE, because the block cannot know which SIMD
+drained the rows that the store holds there. The written home must then be
+that SIMD. For example, to restore after a core reset a context that SIMD 0
+drained and that was later given home 1, software writes it saved with
+MAP_STAGE 0 and then writes it again with MAP_STAGE 1.
+
+A MAP_ENTRY write is applied in the cycle in which it reaches the core, and
+only when all of the following hold:
+
+* the written state is free or saved;
+* the context is free or saved, and no command takes it in that cycle;
+* no command, drain or fill changed the context's state at the end of any
+  of the 4,095 cycles before that cycle;
+* no other context that is not free holds the written wave;
+* the command accepted in that cycle does not drain that wave.
+
+Otherwise the write is rejected and sets ERRORS bit 2. A command changes
+its contexts' states at the end of the cycle in which it is judged, a drain
+at the end of the cycle before its drain-done strobe, and a fill at the end
+of the cycle in which it reads its last row from the store.
+
+This settles the race between software and the swap controller. A read
+returns a value that the core held at most 8 ``ring_clk`` cycles before its
+data byte passed the stop, and a posted write reaches the core within 16
+``ring_clk`` cycles of its frame. At the nominal clocks 4,095 cycles are
+3.72 us, or 372 ``ring_clk`` cycles. So a MAP_ENTRY write whose frame
+reaches the stop at most 320 ``ring_clk`` cycles after the data byte of the
+read that it rests on is rejected whenever a command took the context, or
+its drain or fill ended, after the value that the read showed. This holds
+for reads made at least 8 ``ring_clk`` cycles after the first accepted cycle
+after a ring reset. Software that writes later must read again first.
 
 The fill and overlap enables live in the core domain, keep their values
 through a ring reset, and are sampled when a command is judged. A command

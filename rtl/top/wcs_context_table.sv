@@ -1,9 +1,9 @@
-// Context table: state, wave and home SIMD of the 16 contexts of the store.
-// It answers the lookups of the command being judged, takes the contexts of
-// an accepted command, follows drains and fills to their end, and applies
-// posted MAP_ENTRY writes when no command or swap can be hurt by them. The
-// free contexts of each macro are also counted in registers, because
-// counting them from the states is too slow for the judge.
+// Context table: state, wave, home SIMD and row layout of the 16 contexts of
+// the store. It answers the lookups of the command being judged, takes the
+// contexts of an accepted command, follows drains and fills to their end, and
+// applies posted MAP_ENTRY writes when no command or swap can be hurt by
+// them. The free contexts of each macro are also counted in registers,
+// because counting them from the states is too slow for the judge.
 module wcs_context_table (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +14,7 @@ module wcs_context_table (
   input  logic [5:0]  lookup_fill_wave,
   output logic        fill_found,
   output logic [3:0]  fill_found_context,
+  output logic [1:0]  fill_found_layout,
   output logic        drain_wave_held,
   output logic [1:0]  free_any,
   output logic [2:0]  free_lowest0,
@@ -57,6 +58,12 @@ module wcs_context_table (
   logic [15:0][1:0] state;
   logic [15:0][5:0] wave;
   logic [15:0][1:0] home;
+  logic [15:0][1:0] layout;
+  logic [15:0]      recent;
+
+  // The layout is the SIMD whose drain wrote the rows, which fixes the swap
+  // bank of each row. A MAP_ENTRY write can give a saved context another
+  // home, and its fill must still find every row where the drain put it.
 
   function automatic logic [2:0] lowest_of8(input logic [7:0] bits);
     lowest_of8 = 3'd0;
@@ -107,9 +114,11 @@ module wcs_context_table (
 
   always_comb begin
     fill_found_context = 4'd0;
+    fill_found_layout  = 2'd0;
     for (int c = 15; c >= 0; c--) begin
       if (fill_hit[c]) begin
         fill_found_context = 4'(c);
+        fill_found_layout  = layout[c];
       end
     end
   end
@@ -130,7 +139,9 @@ module wcs_context_table (
   // MAP_ENTRY write check
   // A write is also refused when the command accepted in the same cycle
   // drains the written wave, because the command was judged without seeing
-  // the write and the wave would end up in two contexts.
+  // the write and the wave would end up in two contexts. A context that a
+  // command or a swap changed in the last 4,095 cycles refuses writes too:
+  // the write may rest on a shadow read from before that change.
   logic [1:0]  map_state;
   logic [5:0]  map_wave;
   logic        map_state_allowed;
@@ -151,7 +162,7 @@ module wcs_context_table (
     end
   end
 
-  assign map_allowed  = map_write & map_state_allowed & map_entry_allowed & ~(|map_wave_elsewhere);
+  assign map_allowed  = map_write & map_state_allowed & map_entry_allowed & ~recent[map_write_context] & ~(|map_wave_elsewhere);
   assign map_conflict = drain_candidate[map_write_context] | fill_candidate[map_write_context]
                       | (lookup_drain & (lookup_drain_wave == map_wave));
   assign map_apply    = map_allowed & ~(take & map_conflict);
@@ -162,9 +173,11 @@ module wcs_context_table (
   // contexts, drains and fills end on draining and filling ones, and a
   // MAP_ENTRY write is applied only to a free or saved context not taken.
   for (genvar c = 0; c < 16; c++) begin : entry
-    logic saved_hit;
-    logic emptied_hit;
-    logic map_hit;
+    logic        saved_hit;
+    logic        emptied_hit;
+    logic        map_hit;
+    logic        changed;
+    logic [11:0] settle;
 
     assign map_hit = map_apply & (map_write_context == 4'(c));
 
@@ -177,15 +190,19 @@ module wcs_context_table (
       end
     end
 
+    // A write to a free context gives the layout too, because the table
+    // cannot know who drained the rows that the store holds there.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[c] <= FREE;
-        wave[c]  <= 6'd0;
-        home[c]  <= 2'd0;
+        state[c]  <= FREE;
+        wave[c]   <= 6'd0;
+        home[c]   <= 2'd0;
+        layout[c] <= 2'd0;
       end else if (drain_take[c]) begin
-        state[c] <= DRAINING;
-        wave[c]  <= lookup_drain_wave;
-        home[c]  <= lookup_simd;
+        state[c]  <= DRAINING;
+        wave[c]   <= lookup_drain_wave;
+        home[c]   <= lookup_simd;
+        layout[c] <= lookup_simd;
       end else if (fill_take[c]) begin
         state[c] <= FILLING;
       end else if (saved_hit) begin
@@ -196,6 +213,23 @@ module wcs_context_table (
         state[c] <= map_state;
         wave[c]  <= map_wave;
         home[c]  <= map_write_home;
+        if (state[c] == FREE) begin
+          layout[c] <= map_write_home;
+        end
+      end
+    end
+
+    // Settle time after a change by a command or a swap
+    assign changed   = drain_take[c] | fill_take[c] | saved_hit | emptied_hit;
+    assign recent[c] = settle != 12'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        settle <= 12'd0;
+      end else if (changed) begin
+        settle <= 12'hfff;
+      end else if (recent[c]) begin
+        settle <= settle - 12'd1;
       end
     end
 

@@ -1,7 +1,9 @@
 // Fill engine of one SIMD. It reads the rows of the fill context from the
-// store in order, row r only in a cycle of phase r mod 4 and only while it
-// holds a credit of the partition's swap-in buffer. Each row then passes the
-// macro and the top's fill register, with its index, to the partition.
+// store in order, row r only in a cycle of phase (r + phase_offset) mod 4,
+// which selects the swap bank that the context's drain wrote the row to, and
+// only while it holds a credit of the partition's swap-in buffer. Each row
+// then passes the macro and the top's fill register, with its index, to the
+// partition.
 module wcs_fill_engine #(
   parameter int SWAP_DEPTH = 8
 ) (
@@ -10,6 +12,7 @@ module wcs_fill_engine #(
   input  logic         scan_en,
   input  logic [1:0]   phase,
   input  logic         start,
+  input  logic [1:0]   phase_offset,
   input  logic         sw_in_credit,
 
   // Store read of this cycle
@@ -51,11 +54,11 @@ module wcs_fill_engine #(
       if (start) begin
         reading  <= 1'b1;
         read_row <= 7'd0;
-        read     <= (phase_next == 2'd0) & (credit_next != 4'd0);
+        read     <= (phase_next == phase_offset) & (credit_next != 4'd0);
       end else begin
         reading  <= rows_left;
         read_row <= next_row;
-        read     <= rows_left & (next_row[1:0] == phase_next) & (credit_next != 4'd0);
+        read     <= rows_left & (next_row[1:0] + phase_offset == phase_next) & (credit_next != 4'd0);
       end
     end
   end

@@ -38,6 +38,7 @@ module wcs_swap_ctrl (
   output logic [15:0] drain_context,
   output logic [3:0]  fill_start,
   output logic [15:0] fill_context,
+  output logic [7:0]  fill_offset,
   input  logic [3:0]  fill_last_read,
 
   // Posted ring writes
@@ -92,6 +93,7 @@ module wcs_swap_ctrl (
   // Context table
   logic       fill_found;
   logic [3:0] fill_found_context;
+  logic [1:0] fill_found_layout;
   logic       drain_wave_held;
   logic [1:0] free_any;
   logic [2:0] free_lowest0;
@@ -114,6 +116,7 @@ module wcs_swap_ctrl (
     .lookup_fill_wave   (command_fill_wave),
     .fill_found         (fill_found),
     .fill_found_context (fill_found_context),
+    .fill_found_layout  (fill_found_layout),
     .drain_wave_held    (drain_wave_held),
     .free_any           (free_any),
     .free_lowest0       (free_lowest0),
@@ -222,10 +225,13 @@ module wcs_swap_ctrl (
     end
   end
 
+  // The fill of SIMD p reads row r from swap bank (r + layout) mod 4, so it
+  // takes the row in a cycle of phase (r + layout - p) mod 4.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_context <= 16'd0;
       fill_context  <= 16'd0;
+      fill_offset   <= 8'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (take[p] && command_drain) begin
@@ -233,6 +239,7 @@ module wcs_swap_ctrl (
         end
         if (take[p] && command_fill) begin
           fill_context[4*p +: 4] <= fill_found_context;
+          fill_offset[2*p +: 2]  <= fill_found_layout - 2'(p);
         end
       end
     end

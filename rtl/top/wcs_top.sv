@@ -271,6 +271,7 @@ module wcs_top (
   logic [15:0] drain_context;
   logic [3:0]  fill_start;
   logic [15:0] fill_context;
+  logic [7:0]  fill_offset;
   logic [3:0]  fill_last_read;
   logic        post_valid;
   logic [6:0]  post_address;
@@ -312,6 +313,7 @@ module wcs_top (
     .drain_context       (drain_context),
     .fill_start          (fill_start),
     .fill_context        (fill_context),
+    .fill_offset         (fill_offset),
     .fill_last_read      (fill_last_read),
     .post_valid          (post_valid),
     .post_address        (post_address),
@@ -341,6 +343,7 @@ module wcs_top (
       .scan_en      (scan_en),
       .phase        (phase),
       .start        (fill_start[p]),
+      .phase_offset (fill_offset[2*p +: 2]),
       .sw_in_credit (sw_in_credit[p]),
       .read         (fill_read[p]),
       .next_row     (fill_next_row[7*p +: 7]),
