@@ -183,7 +183,8 @@ Per-SIMD fields are packed, SIMD ``p`` in the ``p``-th slice (for example
 
 Every output is registered. Every input other than the clocks, the resets and
 the ring is synchronous to ``clk``; the ring ports are synchronous to
-``ring_clk``.
+``ring_clk``. Every field of a request, write-back, swap command, swap-in row
+or ring byte is ignored in a cycle in which its valid is low.
 
 Operand reads and write-back
 ----------------------------
@@ -234,11 +235,12 @@ only in a cycle in which no execution access of that SIMD uses it.
 Execution on a slot that is swapping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wave scheduler must not issue to a slot between its swap command and the
-end of the swap (the cycle after the fill-done strobe, or after the
-drain-done strobe of a drain alone). If it does, a read of that slot returns
-either the old or the new row and a write-back to it may or may not reach the
-saved context. The order is free. Every other slot and every other SIMD is
+The wave scheduler must not issue to a slot from the cycle after its swap
+command until the end of the swap (the cycle after the fill-done strobe, or
+after the drain-done strobe of a drain alone). If it does, a read of that
+slot returns either the old or the new row and a write-back to it may or may
+not reach the saved context. The order is free. A write-back in the cycle of
+the command is saved by its drain. Every other slot and every other SIMD is
 unaffected, and the swap completes normally.
 
 Swap commands
@@ -332,25 +334,32 @@ Progress and completion
 ``swap_st_drain_done[p]`` is high for one cycle when the last row of a drain
 is in the store. ``swap_st_fill_done[p]`` is high for one cycle when the last
 row of a fill is in the partition's bank; the slot may be issued to from the
-next cycle. ``swap_st_busy[p]`` falls in the cycle of the last strobe of the
+next cycle. ``swap_st_busy[p]`` is low from the cycle of the last strobe of the
 command: the drain's for a drain alone, the fill's for a fill alone, and the
 later of the two for a drain with a fill (in an overlapped swap either can
-end first, and both may fall in one cycle). A command to the same SIMD given
-in that cycle or later is not dropped as busy.
+end first, and both may fall in one cycle). So a command to the same SIMD
+given in the cycle before that one or later is not dropped as busy.
 
 Throughput: with execution idle, when four commands that each drain and fill
-one slot, one per SIMD, are given in four consecutive cycles, the last of the
-eight strobes comes at most 144 cycles after the first command. Under
-execution traffic a SIMD's swap moves one row in each direction for each
-cycle in which execution leaves all four banks of that SIMD free, less at
-most a fixed start-up of 16 cycles. For example, if execution uses all four
-banks of a SIMD for 2 cycles in every 10, a drain with a fill on that SIMD
-ends within ``(128 + 16) * 10 / 8`` = 180 cycles. When execution takes one
-bank in every cycle, a drain alone, a fill alone and the drain of a drain
-with a fill still end within 144 cycles of the command, because the two-row
-window steps round the busy bank. The fill of a drain with a fill has no
-such bound: it waits for the drain row by row and competes with it for the
-three free banks.
+one slot, one per SIMD, each with its overlap enabled and a free context in
+the other macro, are given in four consecutive cycles, the last of the eight
+strobes comes at most 144 cycles after the first command. Under execution
+traffic a SIMD's swap moves one row in each direction for each cycle in
+which execution leaves all four banks of that SIMD free, less at most a
+fixed start-up of 16 cycles. A cycle counts as free for SIMD p when no
+request with a read bit set and no write-back for p is given in it, counting
+from the command's cycle. For example, if execution uses all four banks of
+a SIMD for 2 cycles in every 10, a drain with a fill on that SIMD ends
+within ``(128 + 16) * 10 / 8`` = 180 cycles. In a drain then fill, the fill
+is bounded as a fill alone given in the cycle of the drain-done strobe.
+
+When execution takes one bank in every cycle, and never the same bank in two
+cycles running, a drain alone, a fill alone and the drain of a drain with a
+fill end within 144 cycles of the command, because the two-row window steps
+round the busy bank. A bank that stays taken for two cycles or more can hold
+the window, and no bound is given then. The fill of a drain with a fill has
+no such bound: it waits for the drain row by row and competes with it for
+the three free banks.
 
 Top ring interface and registers
 --------------------------------
@@ -419,11 +428,15 @@ with only their hop count lowered. Example: the controller sends
      - read
      - fills completed on SIMD p, modulo 256
 
-Other addresses read zero and ignore writes. Where a sticky bit is set and
-cleared in the same cycle, the set wins. MAP_STAGE and STATUS bits 6:4
-live in the ring domain. All other registers live in the core domain and the
-ring reads shadow copies of them, refreshed by a handshake at least every 8
-``ring_clk`` cycles. A posted write is carried into the core by the same
+Other addresses read zero and ignore writes. Writes to read-only registers
+and bits are ignored, and they are not posted writes. Where a sticky bit is
+set and cleared in the same cycle, the set wins. MAP_STAGE and STATUS bits
+6:4 live in the ring domain. All other registers live in the core domain and
+the ring reads shadow copies of them, refreshed by a handshake at least
+every 8 ``ring_clk`` cycles, so a read returns a value that the core held at
+most 8 ``ring_clk`` cycles before the read's data byte arrived, except in
+the 8 ``ring_clk`` cycles that follow the first accepted cycle after a ring
+reset. A posted write is carried into the core by the same
 handshake and shows in the shadows within 16 ``ring_clk`` cycles of its
 frame. Writes to posted registers must be at least 8 ``ring_clk`` cycles
 apart (frame start to frame start); a posted write that arrives while the one
@@ -453,16 +466,15 @@ its contexts' states at the end of the cycle in which it is judged, a drain
 at the end of the cycle before its drain-done strobe, and a fill at the end
 of the cycle in which it reads its last row from the store.
 
-This settles the race between software and the swap controller. A read
-returns a value that the core held at most 8 ``ring_clk`` cycles before its
-data byte passed the stop, and a posted write reaches the core within 16
-``ring_clk`` cycles of its frame. At the nominal clocks 4,095 cycles are
-3.72 us, or 372 ``ring_clk`` cycles. So a MAP_ENTRY write whose frame
-reaches the stop at most 320 ``ring_clk`` cycles after the data byte of the
-read that it rests on is rejected whenever a command took the context, or
-its drain or fill ended, after the value that the read showed. This holds
-for reads made at least 8 ``ring_clk`` cycles after the first accepted cycle
-after a ring reset. Software that writes later must read again first.
+This settles the race between software and the swap controller. A read's
+value is at most 8 ``ring_clk`` cycles old and a posted write reaches the
+core within 16 ``ring_clk`` cycles of its frame (above), and at the nominal
+clocks 4,095 cycles are 3.72 us, or 372 ``ring_clk`` cycles. So a MAP_ENTRY
+write whose frame reaches the stop at most 320 ``ring_clk`` cycles after the
+data byte of the read that it rests on is rejected whenever a command took
+the context, or its drain or fill ended, after the value that the read
+showed. This holds for every read outside the 8 ``ring_clk`` cycles after a
+ring reset named above. Software that writes later must read again first.
 
 The fill and overlap enables live in the core domain, keep their values
 through a ring reset, and are sampled when a command is judged. A command
@@ -508,16 +520,18 @@ registers return their reset values (0, and 0xff for PREFETCH), STATUS bit 4
 is 1, STATUS bit 5 is set and stays set
 until cleared, and posted writes are dropped (STATUS bit 6).
 
-A ring reset alone clears the ring stop: MAP_STAGE and STATUS bits 6:5 clear,
-a frame in the stop is lost and ``ring_out_valid`` is low. A posted write on
+A ring reset alone clears the ring stop: MAP_STAGE and STATUS bits 6:5
+clear, and a posted write that the reset drops does not set bit 6. A frame in
+the stop is lost and ``ring_out_valid`` is low. A posted write on
 its way is either applied whole or dropped whole; it is applied only if the
 core side had taken it before the reset reached it. The core keeps running:
 swaps, the context table and PREFETCH are untouched. The shadows keep their
 values through a ring reset and are refreshed within 8 ``ring_clk`` cycles
 of the first accepted cycle after it.
 
-STATUS bit 4 follows the core reset, as the core sees it, within 4
-``ring_clk`` cycles at both ends, and bit 5 is set while the running ring
+STATUS bit 4 is 1 from at most 4 ``ring_clk`` cycles after ``rst_n`` falls
+until at most 4 ``ring_clk`` cycles after the core's first accepted cycle
+begins, and bit 5 is set while the running ring
 stop sees bit 4 high. After both resets together, bit 5 is therefore set
 when the core reset ends at least 4 ``ring_clk`` cycles after the ring
 reset, and its value is free otherwise. A posted write on its way when a
@@ -609,13 +623,17 @@ Operand reads and write-back behave exactly as at the top. ``rst_n`` is
 synchronous: if it is sampled low at an edge, the partition is in reset from
 the next edge on; the first cycle whose transfers are accepted after a reset
 is the one that begins at the first edge at which ``rst_n`` is sampled high.
-All outputs are zero while the partition is in reset.
+All outputs are zero while the partition is in reset. A write-back given in
+the cycle in which ``rst_n`` is first sampled low may be lost. Earlier ones
+reach the bank.
 
 The swap engine
 ~~~~~~~~~~~~~~~
 
 ``SWAP_DEPTH`` (8) is the number of entries in the swap-out and the swap-in
-buffer. Swap row ``k`` uses entry ``k mod SWAP_DEPTH`` of each.
+buffer. Swap row ``k`` uses entry ``k mod SWAP_DEPTH`` of each. The
+throughput figures are those of ``SWAP_DEPTH`` 8. At 6 a swap meets them
+with execution idle but not under execution traffic.
 
 A command (``sw_cmd_valid``) is taken only while no swap runs; the top never
 sends one at another time, and one with neither drain nor fill does nothing.

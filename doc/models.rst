@@ -242,9 +242,10 @@ The testbench should include these cases.
      - one SIMD, overlapped drain and fill, execution holds the bank of row
        127 in the two cycles before the drain reads it, and a command to the
        same SIMD in every cycle from the fill-done strobe on
-     - busy stays high until the drain-done strobe, commands before that
-       cycle drop with reason 1, the first one given in that cycle or later
-       is accepted, and the saved context holds the drained rows
+     - busy stays high until the drain-done strobe. Commands given two or
+       more cycles before the drain-done strobe drop with reason 1, the
+       first one given in the cycle before it or later is accepted, and the
+       saved context holds the drained rows
    * - swap rate at every start phase
      - four overlapped swaps, one per SIMD, execution idle, repeated with the
        first command in each of the four phases
