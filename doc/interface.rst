@@ -456,15 +456,14 @@ only when all of the following hold:
 
 * the written state is free or saved;
 * the context is free or saved, and no command takes it in that cycle;
-* no command, drain or fill changed the context's state at the end of any
-  of the 4,095 cycles before that cycle;
+* no drain or fill of the context ended at the end of any of the 4,095
+  cycles before that cycle;
 * no other context that is not free holds the written wave;
 * the command accepted in that cycle does not drain that wave.
 
-Otherwise the write is rejected and sets ERRORS bit 2. A command changes
-its contexts' states at the end of the cycle in which it is judged, a drain
-at the end of the cycle before its drain-done strobe, and a fill at the end
-of the cycle in which it reads its last row from the store.
+Otherwise the write is rejected and sets ERRORS bit 2. A drain ends at the
+end of the cycle before its drain-done strobe, and a fill at the end of the
+cycle in which it reads its last row from the store.
 
 This settles the race between software and the swap controller. A read's
 value is at most 8 ``ring_clk`` cycles old and a posted write reaches the
@@ -473,8 +472,10 @@ clocks 4,095 cycles are 3.72 us, or 372 ``ring_clk`` cycles. So a MAP_ENTRY
 write whose frame reaches the stop at most 320 ``ring_clk`` cycles after the
 data byte of the read that it rests on is rejected whenever a command took
 the context, or its drain or fill ended, after the value that the read
-showed. This holds for every read outside the 8 ``ring_clk`` cycles after a
-ring reset named above. Software that writes later must read again first.
+showed, because the context is then draining, filling, or within 4,095
+cycles of the end of its swap. This holds for every read outside the 8
+``ring_clk`` cycles after a ring reset named above. Software that writes
+later must read again first.
 
 The fill and overlap enables live in the core domain, keep their values
 through a ring reset, and are sampled when a command is judged. A command
@@ -511,14 +512,15 @@ transfers again, every output of that domain is zero and every input of it is
 ignored.
 
 A core reset alone ends all resident and saved waves: every context becomes
-free with wave 0 and home 0, every SIMD becomes idle (busy low), running
-swaps stop without strobes, PREFETCH returns to 0xff, the completion counts,
-ERRORS and LAST_DROP clear and the operand pipeline empties. Bank and store
-contents are not cleared, so a read after a reset returns whatever the bank
-holds. While the core is in reset, the ring stop keeps running: reads of core
+free with wave 0, home 0 and layout 0, and with no swap end counted against
+MAP_ENTRY writes, every SIMD becomes idle (busy low), running swaps stop
+without strobes, PREFETCH returns to 0xff, the completion counts, ERRORS and
+LAST_DROP clear and the operand pipeline empties. Bank and store contents
+are not cleared, so a read after a reset returns whatever the bank holds.
+While the core is in reset, the ring stop keeps running: reads of core
 registers return their reset values (0, and 0xff for PREFETCH), STATUS bit 4
-is 1, STATUS bit 5 is set and stays set
-until cleared, and posted writes are dropped (STATUS bit 6).
+is 1, STATUS bit 5 is set and stays set until cleared, and posted writes are
+dropped (STATUS bit 6).
 
 A ring reset alone clears the ring stop: MAP_STAGE and STATUS bits 6:5
 clear, and a posted write that the reset drops does not set bit 6. A frame in

@@ -227,6 +227,39 @@ on the bank and its head start already keep the fill behind the drain, so
 the rule is never what stops a write. It is kept, as it is the rule that
 protects the live rows.
 
+Context rules of the testbench model
+------------------------------------
+
+The testbench checks ``wcs_top`` against its own reference model
+(``tb/wcs_ref_model.sv``), written from the interface specification. For
+each context the model keeps a state, a wave, a home and a layout. A drain
+sets the layout to its SIMD, a MAP_ENTRY write to a saved context keeps it,
+and one to a free context takes it from MAP_STAGE.
+
+The model holds the store by place. Row r of context c with layout L lies
+in swap bank ``(r + L) mod 4`` of store macro ``c[3]``, at the context's
+address for register ``r / 4``. A drain writes every row to its place and a
+fill reads every row from the place that the context's layout gives, so the
+fill of a context given a new home, or restored after a core reset, is
+checked row by row. A MAP_ENTRY write leaves the store as it is, and a
+drain cut by a core reset leaves its context unknown.
+
+For the 4,095-cycle settle time the model records when each context last
+changed by a command, drain or fill. The cycle is exact for a command and a
+drain. For a fill it is a range, because the last store read is not seen at
+the ports: from the first cycle in which the context may show free to the
+cycle before the fill-done strobe. A posted write lands at some cycle
+between its frame and 16 ``ring_clk`` cycles later, about 176 cycles at the
+nominal clocks, and the model judges it over that whole range. When every
+landing cycle lies inside the settle time the write is rejected, when none
+does it is applied, and otherwise the testbench stops with an error, so
+the tests keep clear of that band. A write to a draining or filling context
+is always rejected, because the context either keeps that state until the
+write lands or changed just before.
+
+A core reset ends every settle time, so the model clears the change
+records with the rest of the table.
+
 Directed tests
 --------------
 
@@ -265,3 +298,25 @@ The testbench should include these cases.
        command in the first accepted cycle
      - no strobe from the stopped swap, every context free, and the new
        swap completes with the right rows
+   * - context given a new home (``rehome``)
+     - SIMD p drains slot 1 as wave 10 + p, and after the settle time each
+       context is given home p + d (d = 1, 2, 3 and 1) and filled there.
+       After a core reset the contexts are restored with MAP_STAGE set to
+       the draining SIMD and, for three of them, then to a new home, and
+       filled again
+     - every MAP_ENTRY write is applied without ERRORS bit 2, and every
+       fill returns all 128 rows in place
+   * - MAP_ENTRY write from a stale read (``map_race``)
+     - a drain alone of wave 12 into context 0, a read of MAP_ENTRY 0 a few
+       cycles after the command, and a write of saved wave 42 one to three
+       ring cycles after the read, over 24 trials of read time and clock
+       phase. The same write after a fill and a drain of the context that
+       follow the read, and after a fill alone. Writes 3,850 and 4,100
+       cycles after a drain, and writes to both contexts of a drain-then-fill
+       swap whose drain execution holds back for 1,000 cycles
+     - every write but the one 4,100 cycles after the drain is rejected
+       with ERRORS bit 2, the context keeps its wave, and every fill
+       returns the drained rows
+
+The last two run together as one bench run (``+test=rehome,map_race``),
+with a core reset between them, because the sign-off allows twelve runs.

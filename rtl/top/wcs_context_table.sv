@@ -139,9 +139,9 @@ module wcs_context_table (
   // MAP_ENTRY write check
   // A write is also refused when the command accepted in the same cycle
   // drains the written wave, because the command was judged without seeing
-  // the write and the wave would end up in two contexts. A context that a
-  // command or a swap changed in the last 4,095 cycles refuses writes too:
-  // the write may rest on a shadow read from before that change.
+  // the write and the wave would end up in two contexts. A context whose
+  // drain or fill ended in the last 4,095 cycles refuses writes too: the
+  // write may rest on a shadow read from before the swap.
   logic [1:0]  map_state;
   logic [5:0]  map_wave;
   logic        map_state_allowed;
@@ -219,8 +219,10 @@ module wcs_context_table (
       end
     end
 
-    // Settle time after a change by a command or a swap
-    assign changed   = drain_take[c] | fill_take[c] | saved_hit | emptied_hit;
+    // Settle time after a swap ends
+    // A context that a command takes is draining or filling until its swap
+    // ends, and refuses writes on its state alone, so only the end counts.
+    assign changed   = saved_hit | emptied_hit;
     assign recent[c] = settle != 12'd0;
 
     always_ff @(posedge clk) begin
