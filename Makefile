@@ -77,7 +77,8 @@ ci:
 # its name stands in signoff/pending leaves the run open, as the command does.
 OWN_CHECKS = xcheck scan-shift-vrf scan-shift-top scan-inputs-vrf scan-inputs-top flat-timing \
              check-targets-vrf check-targets-top clock-report-vrf clock-report-top \
-             eco-check eco-top-check flat-timing-eco handoff-check handoff-check-eco
+             eco-check eco-top-check flat-timing-eco clock-report-vrf-eco clock-report-top-eco \
+             handoff-check handoff-check-eco
 
 # Each own check fails on its bad inputs
 .PHONY: own-selftests

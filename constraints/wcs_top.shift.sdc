@@ -12,8 +12,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the slow corner is the same edge with the slow cells and wires.
 set_max_transition -clock_path 100 [all_clocks]
 
-# Every scan flop and clock gate shifts while scan_en is held at 1.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# The synthesized netlist has no scan flops yet and gets no constant.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+  # SE is held at 1 on the scan flops rather than on the scan_en port, because
+  # OpenSTA passes no clock edge through an ICG whose SE is held at 1 and the
+  # registers behind the clock gates would have no checks.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -55,6 +62,13 @@ set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[36]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[36]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[36]}]
+
+# scan_en stands still while shifting and reaches clock gates of both clocks,
+# so it takes the scan inputs' budget on each.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # Functional ports keep their budgets, so that shift paths through them stay timed.
 set_input_delay {*}$core_outside -max 365 [get_ports {issue_* wb_*}]

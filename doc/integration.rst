@@ -120,6 +120,12 @@ in clean run 6. Note the following when the folders are read:
   nearest the mean clock arrival (``-reference_pin``). The committed SDC
   measures that mean through a procedure of the sign-off installation
   instead.
+- The resolved ``shift`` SDC holds SE at 1 on each scan flop by pin name and
+  leaves the ``scan_en`` port free, with the budget given under Port budgets.
+  A constant on the port would leave the registers behind the clock gates
+  without setup or hold checks, because OpenSTA passes no clock edge through
+  an ICG whose SE is held at 1. The folders of release 1.2 still hold
+  ``scan_en`` at the port and have that fault.
 - The SRAM macros, 8 in the store and 8 in each partition, are empty cells
   in the GDS, because the kit has no layout for them (the platform's
   ``GDS_ALLOW_EMPTY``, ``flow/wcs_top/config.mk``). The partitions' own
@@ -275,7 +281,8 @@ current release gives the top's insertion at either corner.
        100 ps)
      - no pin over (``make clock-report-top``, ``make clock-report-vrf``,
        clean run 5), worst values not recorded
-     - not run, the own clock reports read the frozen databases
+     - not measured in clean run 6 (``make clock-report-vrf-eco``, ``make
+       clock-report-top-eco``)
    * - the top's ``core_clk`` insertion at SS and FF, and ``ring_clk``
        insertion
      - not recorded
@@ -326,6 +333,10 @@ wires and 10% on the store macros, whose timing view is typical only.
    * - ``scan_in[36]``, ``scan_out[36]``
      - ring_clk
      - 100
+     - 4,000
+   * - ``scan_en`` in
+     - core_clk and ring_clk
+     - held at 0
      - 4,000
 
 In ``func`` the scan inputs have no setup check, because with ``scan_en`` at

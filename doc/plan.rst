@@ -153,12 +153,25 @@ Swap controller and context table
 
 The controller registers a command at the north port, judges it in the next
 cycle against the 16-entry context table, and registers the result on
-``swap_st_*``. The table holds a state, a wave number and a home SIMD per
-context. Accepted commands start the partition's swap engine and, for a
-fill, the SIMD's fill engine at the top. The allocation rules favour an
-overlapped drain and fill (contexts in different store macros) and balance
-the two macros for a drain alone, because a drain with a fill can overlap
-only when the other macro has room (DR-8).
+``swap_st_*``. The table holds a state, a wave number, a home SIMD and a
+layout per context. The layout is the SIMD that drained the context, and it
+fixes the swap bank of every row. It differs from the home once a MAP_ENTRY
+write re-homes a saved context, and the fill must then still find each row
+where the drain put it. Accepted commands start the partition's swap engine
+and, for a fill, the SIMD's fill engine at the top. The allocation rules
+favour an overlapped drain and fill (contexts in different store macros) and
+balance the two macros for a drain alone, because a drain with a fill can
+overlap only when the other macro has room (DR-8).
+
+Software maps contexts through posted MAP_ENTRY writes that rest on shadow
+reads. A shadow may be 8 ring cycles old, a posted write lands up to 16 ring
+cycles after its frame, and on a ring of 96 stops the write frame comes
+back one loop, perhaps 200 ring cycles, after the read. So each context
+counts 4,095 core cycles (372 ring cycles) after its drain or fill ends, and
+refuses MAP_ENTRY writes while it counts, which covers a write up to 320
+ring cycles after its read. A command's take needs no count, because the
+context then refuses writes as draining or filling until its swap ends. The
+counters cost 16 times 12 flops.
 
 Store and swap crossbars
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +180,11 @@ The store is four swap banks of two ``fakeram7_256x256``. A two-bit phase
 counts core cycles. In a cycle of phase f, SIMD p writes swap bank
 ``(f + p) mod 4`` and its fill engine reads from the other macro of the same
 bank, so the four SIMDs never meet in a bank and each moves one row a cycle
-in each direction. The drain crossbar takes the partition's registered
+in each direction. A drain on SIMD p therefore puts row r in bank
+``(r + p) mod 4``, and a fill on SIMD p' of a context with layout l reads
+row r in a cycle of phase ``(r + l - p') mod 4``. For example, a context
+drained on SIMD 0 and filled on SIMD 1 has its row 0 in bank 0, which SIMD 1
+reaches in phase 3. The drain crossbar takes the partition's registered
 ``sw_out`` straight to the macro pins at the next edge. The fill crossbar
 selects each SIMD's data with the phase of the cycle in which the read was
 addressed, delayed by the macro latency, and the row index travels with the
@@ -375,7 +392,14 @@ macros on M4 and M5, 213 um for 52 um apart. Leaf nets route on M2 and M3,
 and are short so that their resistance (48.5 ohm/um extracted) matters
 little. The SDCs limit clock-path slew to 100 ps at every corner. Sign-off
 holds register clock pins to 60 ps at the typical corner, which is about the
-same edge at the slow corner.
+same edge at the slow corner. OpenSTA does not apply a ``-clock_path`` limit
+given on a clock, so sign-off's slew check cannot see the 100 ps. Our own
+clock report measures it at every pin of each tree, in both modes at SS and
+FF, on the final layout of both versions: ``make clock-report-vrf`` and
+``make clock-report-top`` on the frozen databases, and ``make
+clock-report-vrf-eco`` and ``make clock-report-top-eco`` on the ECO
+databases with their own parasitics and the updated kit. ``make signoff``
+fails on any pin over the limit.
 
 The top's core tree is the project's own as well (``flow/wcs_top/clock_tree.tcl``).
 Each partition clocks its registers about 338 ps after its ``clk`` pin at SS
@@ -492,6 +516,17 @@ on the final netlists: every scan input ends, through buffers alone, on SI
 pins of scan flops whose SE is ``scan_en``, or at the top on a partition's
 scan inputs. Hold from the scan inputs stays checked, and in ``shift`` every
 scan path is timed on the 10 ns clock.
+
+The ``shift`` SDC holds SE at 1 on the pins of the scan flops and not on the
+``scan_en`` port. OpenSTA passes no clock edge through an ICG whose SE is held
+at 1, so a constant on the port would leave every register behind a clock
+gate without a setup or hold check (6,912 of the partition's 7,384 registers
+sit behind its 27 gates). The port itself takes the scan inputs' 4 ns budget,
+which times it into the gates' SE pins. The synthesized netlist has no scan
+flops yet and gets no constant. The CI placement check (``make
+ci-place-vrf``) fails on any unconstrained endpoint in either mode, and its
+self-test (``make check-place-selftest``) holds the constant on the port
+instead, which leaves 8,960 endpoints of the CI placement unconstrained.
 
 Budgets
 -------
@@ -664,6 +699,21 @@ Changes since the freeze:
   register comparison of the top with the RTL (``rtl``) then left 37 RTL
   registers without a partner and 1,025 next states unproved
   (``runs/first-pass.rst``). The behaviour is the same; the bench passes.
+- The context table keeps each context's layout, and the fill engine reads
+  row r in the phase of the bank that the drain used (commit d816b59). A
+  context re-homed by MAP_ENTRY, or restored after a core reset under
+  another home, filled with its quarters rotated: row (r, q) came back as
+  the drained row (r, (q + d) mod 4), d being the new home minus the
+  draining SIMD. Bench test ``rehome``.
+- Each context refuses MAP_ENTRY writes for 4,095 cycles after its drain or
+  fill ends (commit d816b59). A write that software based on a
+  shadow read taken before a drain started could land on the context after
+  the drain saved it and overwrite the saved wave without any error. Bench
+  test ``map_race``.
+
+Both changes are top logic only, so the partition's layout stands and the
+top is laid out again from synthesis; the kit-update ECO then runs on the
+new top as on the old one.
 
 Kit update
 ----------

@@ -48,7 +48,7 @@ wcs_vrf,period_ns,0.909
 wcs_vrf,power_mw,61.8981
 wcs_vrf,setup_slack_ns,0.012658
 wcs_vrf,synth_cells,19562
-wcs_vrf,timed_endpoints,35410
+wcs_vrf,timed_endpoints,36196
 wcs_vrf,wire_length_um,502381
 wcs_vrf-eco,bench_read_latency,5
 wcs_vrf-eco,bench_swap_cycles,141
@@ -65,7 +65,7 @@ wcs_vrf-eco,period_ns,0.909
 wcs_vrf-eco,power_mw,62.5009
 wcs_vrf-eco,setup_slack_ns,0.004183
 wcs_vrf-eco,synth_cells,19562
-wcs_vrf-eco,timed_endpoints,35410
+wcs_vrf-eco,timed_endpoints,36196
 wcs_vrf-eco,wire_length_um,500931
 wcs_vrf_tf12,bench_read_latency,5
 wcs_vrf_tf12,bench_swap_cycles,141

@@ -45,27 +45,44 @@ scan-inputs-top:
 # The clock report runs in the flow's own Makefile, which names each corner's
 # libraries. Every mode and corner is run before the target fails, so that one
 # miss does not hide the other figures.
-CLOCK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CHECKS_WORK) FLOW_VARIANT=base \
+CLOCK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CHECKS_WORK) \
             NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
-CLOCK_RUN_VRF = $(CLOCK_RUN) DESIGN_CONFIG=$(CURDIR)/flow/wcs_vrf/config.mk \
+CLOCK_RUN_VRF = $(CLOCK_RUN) FLOW_VARIANT=base DESIGN_CONFIG=$(CURDIR)/flow/wcs_vrf/config.mk \
                 CLOCK_ODB=$(abspath $(CHECK_VRF_ODB)) CLOCK_SPEF=$(CHECK_VRF_SPEF)
-CLOCK_RUN_TOP = $(CLOCK_RUN) DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk VRF_ABSTRACT=$(CHECK_TOP_ABSTRACT) \
-                CLOCK_ODB=$(abspath $(CHECK_TOP_ODB)) CLOCK_SPEF=$(CHECK_TOP_SPEF)
+CLOCK_RUN_TOP = $(CLOCK_RUN) FLOW_VARIANT=base DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk \
+                VRF_ABSTRACT=$(CHECK_TOP_ABSTRACT) CLOCK_ODB=$(abspath $(CHECK_TOP_ODB)) CLOCK_SPEF=$(CHECK_TOP_SPEF)
 
-.PHONY: clock-report-vrf clock-report-top
+# ECO trees, each with its own parasitics and the updated kit, the top on the
+# partition's ECO views. The names are those of eco/eco.mk.
+CHECK_VRF_ECO_RESULTS ?= $(ECO_RESULTS)
+CHECK_TOP_ECO_RESULTS ?= $(ECO_TOP_RESULTS)
+CHECK_TOP_ECO_ABSTRACT ?= $(ECO_TOP_VIEWS)
+CHECK_ECO_PLATFORM ?= $(ECO_PLATFORM)
+CLOCK_RUN_VRF_ECO = $(CLOCK_RUN) FLOW_VARIANT=eco DESIGN_CONFIG=$(CURDIR)/flow/wcs_vrf/config.mk \
+                    PLATFORM_DIR=$(CHECK_ECO_PLATFORM) \
+                    CLOCK_ODB=$(CHECK_VRF_ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECK_VRF_ECO_RESULTS)/6_final.spef
+CLOCK_RUN_TOP_ECO = $(CLOCK_RUN) FLOW_VARIANT=eco DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk \
+                    PLATFORM_DIR=$(CHECK_ECO_PLATFORM) VRF_ABSTRACT=$(CHECK_TOP_ECO_ABSTRACT) \
+                    CLOCK_ODB=$(CHECK_TOP_ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECK_TOP_ECO_RESULTS)/6_final.spef
+
+CLOCK_REPORTS = clock-report-vrf clock-report-top clock-report-vrf-eco clock-report-top-eco
+.PHONY: $(CLOCK_REPORTS)
 clock-report-vrf: CLOCK_LEVEL_RUN = $(CLOCK_RUN_VRF)
 clock-report-top: CLOCK_LEVEL_RUN = $(CLOCK_RUN_TOP)
-clock-report-vrf clock-report-top: clock-report-%:
+clock-report-vrf-eco: CLOCK_LEVEL_RUN = $(CLOCK_RUN_VRF_ECO)
+clock-report-top-eco: CLOCK_LEVEL_RUN = $(CLOCK_RUN_TOP_ECO)
+$(CLOCK_REPORTS): clock-report-%:
 	@mkdir -p $(CHECKS_WORK)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(CLOCK_LEVEL_RUN) CLOCK_SDC=$(CURDIR)/constraints/wcs_$*.$$mode.sdc CLOCK_CORNER=$$corner \
-	      CLOCK_REPORT=$(CHECKS_WORK)/clock_wcs_$*_$${mode}_$$corner.rpt \
+	    $(CLOCK_LEVEL_RUN) CLOCK_SDC=$(CURDIR)/constraints/wcs_$(firstword $(subst -, ,$*)).$$mode.sdc CLOCK_CORNER=$$corner \
+	      CLOCK_REPORT=$(CHECKS_WORK)/clock_wcs_$(subst -,_,$*)_$${mode}_$$corner.rpt \
 	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner || status=1; \
 	  done; \
 	done; \
-	grep -h -e '^clock_report: ' -e '^FAIL: ' $(CHECKS_WORK)/logs/asap7/wcs_$*/base/clock_report_{func,shift}_{slow,fast}.log; \
+	grep -h -e '^clock_report: ' -e '^FAIL: ' \
+	  $(CHECKS_WORK)/logs/asap7/wcs_$(firstword $(subst -, ,$*))/$(if $(filter %-eco,$*),eco,base)/clock_report_{func,shift}_{slow,fast}.log; \
 	exit $$status
 
 # Instances changed by an ECO
@@ -108,8 +125,22 @@ CHECK_BAD_TOP_SOURCE ?= $(CURDIR)/build/wcs_top/results/asap7/wcs_top/base/3_pla
 CHECK_VRF_STAGES ?= $(CURDIR)/build/wcs_vrf/results/asap7/wcs_vrf/base
 CHECKS_BAD = $(CHECKS_WORK)/bad
 
+# The placement check in shift, on an SDC that holds scan_en at the port
+CHECK_PLACE_ODB ?= $(CHECK_VRF_STAGES)/3_3_place_gp.odb
+CHECK_PLACE_LOG = $(CHECKS_WORK)/logs/asap7/wcs_vrf/base/check_place_port_held.log
+
+.PHONY: check-place-selftest
+check-place-selftest:
+	! $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wcs_vrf/config.mk \
+	  WORK_HOME=$(CHECKS_WORK) FLOW_VARIANT=base NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \
+	  RUN_LOG_NAME_STEM=check_place_port_held CHECK_PLACE_ODB=$(abspath $(CHECK_PLACE_ODB)) \
+	  VRF_MODE_SDC=$(CURDIR)/tests/cases/check_place_port_held.sdc
+	grep -q 'FAIL: unconstrained endpoint .*/SI$$' $(CHECK_PLACE_LOG)
+	grep -q 'placement checks failed in check_place_port_held.sdc' $(CHECK_PLACE_LOG)
+	@echo "check-place-selftest: the SDC with scan_en held at the port failed as expected"
+
 .PHONY: checks-selftest
-checks-selftest:
+checks-selftest: check-place-selftest
 	mkdir -p $(CHECKS_BAD)
 	BAD_SOURCE=$(CHECK_VRF_ODB) BAD_OUTPUT=$(CHECKS_BAD)/check_targets_bad_vrf.odb \
 	  $(CHECKS_OPENROAD) $(CURDIR)/tests/cases/check_targets_bad_vrf.tcl
@@ -132,6 +163,10 @@ checks-selftest:
 	  CLOCK_REPORT=$(CHECKS_BAD)/clock_report_no_limit.rpt RUN_LOG_NAME_STEM=clock_report_no_limit
 	grep -q 'FAIL: the SDC sets no clock-path slew limit on core_clk' \
 	  $(CHECKS_WORK)/logs/asap7/wcs_vrf/base/clock_report_no_limit.log
+	! $(CLOCK_RUN_VRF_ECO) CLOCK_SDC=$(CURDIR)/tests/cases/clock_report_tight.sdc CLOCK_CORNER=slow \
+	  CLOCK_REPORT=$(CHECKS_BAD)/clock_report_tight_eco.rpt RUN_LOG_NAME_STEM=clock_report_tight
+	grep -q 'FAIL: .* pins of the core_clk tree are over the slew limit' \
+	  $(CHECKS_WORK)/logs/asap7/wcs_vrf/eco/clock_report_tight.log
 	BAD_SOURCE=$(CHECK_VRF_ODB) BAD_OUTPUT=$(CHECKS_BAD)/count_changes_bad_move.odb \
 	  $(CHECKS_OPENROAD) $(CURDIR)/tests/cases/count_changes_bad_move.tcl
 	! $(MAKE) --no-print-directory -f $(CHECKS_MK) count-changes FROZEN_ODB=$(CHECK_VRF_ODB) \

@@ -47,23 +47,6 @@ if {$::env(CLOCK_SPEF) eq "placement"} {
 }
 set mode [lindex [split [file tail $::env(CLOCK_SDC)] .] end-1]
 
-# Scan enable on the scan flops only
-# OpenSTA takes an ICG whose SE is held at 1 as passing no rising edge, so in
-# shift the constant goes on the scan flops' SE pins and the gates pass the
-# clock, as they do in silicon.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach cell [get_cells *] {
-    if {[string match SDFH* [get_property $cell ref_name]]} {
-      lappend scan_enables [get_pins -of_objects $cell -filter "name == SE"]
-    }
-  }
-  if {![llength $scan_enables]} {
-    error "clock_report: no scan flop found for shift"
-  }
-  set_case_analysis 1 $scan_enables
-}
 puts "clock_report: [$block getName] [file tail $::env(CLOCK_ODB)], $mode mode ([file tail $::env(CLOCK_SDC)]), $corner corner, $parasitics"
 
 # Clock-path slew limits as the SDC left them

@@ -2,92 +2,37 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+
+# A self-test names its own database.
+set odb $::env(RESULTS_DIR)/3_3_place_gp.odb
+if {[info exists ::env(CHECK_PLACE_ODB)]} {
+  set odb $::env(CHECK_PLACE_ODB)
+}
+read_db $odb
 read_sdc $::env(VRF_MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set failures {}
 
-# True for a register clocked through a clock gate whose scan enable is held at 1
-proc held_open {inst} {
-  global held_open_cache
-  if {[info exists held_open_cache($inst)]} {
-    return $held_open_cache($inst)
-  }
-  set result 0
-  set clock_pin [get_pins -quiet $inst/CLK]
-  if {$clock_pin ne ""} {
-    set net [get_nets -of_objects $clock_pin]
-    for {set depth 0} {$depth < 20} {incr depth} {
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {$driver eq ""} {
-        break
-      }
-      set driver_inst [get_full_name [get_cells -of_objects $driver]]
-      set cell [get_property [get_cells $driver_inst] ref_name]
-      if {[string match ICG* $cell]} {
-        set result [expr {[sta::pin_sim_logic_value [get_pins $driver_inst/SE]] eq "1"}]
-        break
-      }
-      if {![regexp {^(BUF|INV|HB)} $cell]} {
-        break
-      }
-      set net [get_nets -of_objects [get_pins $driver_inst/A]]
-    }
-  }
-  set held_open_cache($inst) $result
-  return $result
-}
-
-# True for an endpoint whose register, or every register that launches into it,
-# is clocked through a gate held open
-proc behind_held_open {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin ne "" && [held_open [get_full_name [get_cells -of_objects $pin]]]} {
-    return 1
-  }
-  set object [expr {$pin ne "" ? $pin : [get_ports $name]}]
-  set starts [get_fanin -to $object -startpoints_only -flat]
-  if {[llength $starts] == 0} {
-    return 0
-  }
-  foreach start $starts {
-    if {[sta::object_type $start] ne "Pin" ||
-        ![held_open [get_full_name [get_cells -of_objects $start]]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 set block [ord::get_db_block]
 
 # Constraints
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so in
-# shift mode the registers behind the gates, and the endpoints that only they
-# launch into, show as unconstrained. Those are counted apart, and every other
-# endpoint must be constrained.
 set section none
 set check_file $::env(OBJECTS_DIR)/check_setup_[file rootname [file tail $::env(VRF_MODE_SDC)]].txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $check_file
-set gated_held_open 0
 set findings 0
 set channel [open $check_file]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
     set section endpoints
   } elseif {[regexp {^Warning} $line]} {
     set section other
     incr findings
     puts "FAIL: $line"
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section eq "endpoints"} {
-    if {[behind_held_open $name]} {
-      incr gated_held_open
-    } else {
-      incr findings
-      puts "FAIL: unconstrained endpoint $name"
-    }
+    incr findings
+    puts "FAIL: unconstrained endpoint $name"
   } elseif {[string trim $line] ne ""} {
     incr findings
     puts "FAIL: $line"
@@ -162,4 +107,4 @@ if {[llength $failures]} {
   }
   error "[llength $failures] placement checks failed in [file tail $::env(VRF_MODE_SDC)]"
 }
-puts "check_place: [file tail $::env(VRF_MODE_SDC)] clean, [llength $macros] macros, $gated_held_open endpoints behind clock gates held open"
+puts "check_place: [file tail $::env(VRF_MODE_SDC)] clean, [llength $macros] macros"

@@ -172,13 +172,10 @@ read_sdc $sdc
 unset_case_analysis $held
 set_propagated_clock [all_clocks]
 
-# Scan enable on the scan flops only
-# OpenSTA takes an ICG whose SE is held at 1 as passing no rising edge, which
-# leaves every register behind a clock gate unclocked in shift. The constant is
-# moved from the scan_en port to the SE pins of the scan flops, so the gates
-# pass the clock as they do in shift while the flops still take SI.
+# Scan enable in the partitions
+# The top's shift SDC holds SE at 1 on its own scan flops only, since sign-off
+# reads the partitions as views. Flat, every scan flop gets the constant here.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
   set scan_enables {}
   foreach cell [get_cells -hierarchical *] {
     if {[string match SDFH* [get_property $cell ref_name]]} {

@@ -25,6 +25,31 @@ middle region. The placed pictures of the first pass are
 
 ## Status
 
+**The top's RTL has changed since release 1.2, and the current design is
+not signed off.** Commits d816b59 and e336886 mend two faults of the
+context table (plan, RTL freeze): a context given a new home by MAP_ENTRY
+filled with its quarters rotated, and a MAP_ENTRY write resting on an old
+shadow read could overwrite a wave that a drain had saved after the read.
+The top of this RTL has been synthesized and placed again, and its first
+detailed route was still running when this commit was made, so no routed
+top, top ECO or top sign-off of the current RTL exists yet. The partition's
+RTL and layout are unchanged (its routed database is the release's). The
+shift constraints of both levels now hold the scan flops' SE pins rather
+than the `scan_en` port, so that plain OpenSTA (the hand-off SDC, the CI
+placement check, flat timing and the clock report) times the registers
+behind the clock gates; the CI check no longer sets unconstrained endpoints
+apart. The partition's sign-off on this commit's constraints
+(`runs/shift-gated-registers.rst`) passes every check but `electrical`:
+the live port shows `scan_en` driving 8 SE pins without a port buffer. The
+clock report now also runs on the ECO databases (`make clock-report-vrf-eco`,
+`make clock-report-top-eco`, part of `make signoff`), and on the partition's
+ECO two clock gate pins read 105.1 ps at SS against 100 ps. Both misses are
+listed in `signoff/pending`. The figures below are release 1.2's, of the
+RTL before the mend, except where a row names this commit.
+
+The figures below are release 1.2's, of the RTL before the mend, except
+where a row names this commit.
+
 **Release 1.2 is commit a156e12** (`doc/release.rst`, `runs/clean-pass-6.rst`):
 clean run 6, one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
 that commit, started at 16:59 on 2026-12-27 and ended 282 minutes later.
@@ -88,7 +113,7 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 | partition outline | 2.5:1 | 274.05 x 109.62 um (2.500:1) | `make check-targets-vrf`, release run |
 | SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, release run |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, release run |
-| clock-path slew in the SDC, every tree pin | 100 ps | partition 92.4 ps at worst (a clock gate copy), none over | `make clock-report-vrf`, release run |
+| clock-path slew in the SDC, every tree pin | 100 ps | partition 99.4 ps at SS and 92.4 ps at FF (a clock gate copy), none over; partition ECO 105.1 ps at SS, two pins over (listed in `signoff/pending`) | `make clock-report-vrf`, `make clock-report-vrf-eco`, commit of this row |
 | top setup, SS, extracted, sign-off | 0 | +7.5 ps (drain data into the store); clean run 4: +1.1 ps; release run: -34.4 ps | clean run 5 |
 | top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.1 ps at FF) | clean run 5 |
 | top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
