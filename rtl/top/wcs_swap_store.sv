@@ -31,7 +31,10 @@ module wcs_swap_store (
   // Drain row counts
   // Rows leave a partition strictly in order, so the count of rows taken
   // gives the row index without waiting for the partition's sw_out_row.
-  logic [6:0] drain_row [4];
+  // Packed, as are the address registers below: synthesis named the bits of
+  // an unpacked array of registers after pairs of its elements, so that the
+  // register comparison of the final netlist with the RTL paired them wrongly.
+  logic [3:0][6:0] drain_row;
 
   for (genvar p = 0; p < 4; p++) begin : drain_count
     always_ff @(posedge clk) begin
@@ -66,7 +69,7 @@ module wcs_swap_store (
     logic       read_macro;
     logic       drain_now;
     logic       fill_now;
-    logic [7:0] address [2];
+    logic [1:0][7:0] address;
     logic [255:0] macro_data [2];
 
     assign simd_next = 2'(b) - phase_next;
