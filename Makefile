@@ -100,7 +100,7 @@ signoff-build:
 # Each flow step runs in the foreground with at most two background jobs of
 # the shell beside it (sign-off runs, the partition's ECO, the frozen
 # hand-off), each in a work folder of its own. That keeps up to about 15
-# threads busy: a flow step takes 4 to 6, a sign-off run 6 and a hand-off
+# threads busy: a flow step takes 4 to 8, a sign-off run 6 and a hand-off
 # session 3. No two sign-off runs overlap, because with --record each one
 # writes runs/signoff.csv. SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=

@@ -12,7 +12,7 @@ TOP_ABSTRACT ?= $(TOP_WORK)/abstract
 # twin, is barred from make's command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_CORES ?= 4
-TOP_ROUTE_CORES ?= 6
+TOP_ROUTE_CORES ?= 8
 TOP_ORFS = $(TOP_ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk WORK_HOME=$(TOP_WORK) \
            FLOW_VARIANT=base NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' VRF_ABSTRACT=$(TOP_ABSTRACT)
 
@@ -130,8 +130,24 @@ $(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FINAL)/5_0_first_route.sdc
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_0_route_repair
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_1_grt.odb
-	$(TOP_FINAL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Threshold swaps on the second route, which change no wire
+# (flow/common/route_vt.tcl), as in the top's ECO. Top route 12 came out of
+# its second route with the drain data of u_vrf3 into store bank 0 at
+# -6.9 ps and one repair buffer's input at 320.02 ps against 320, and its
+# flat timing read -3.7 ps of hold at FF on west write-back inputs where the
+# partition's view read +4.5 ps, so paths into partition pins are slowed to
+# 12 ps of hold by the view.
+TOP_VT_SETUP_MARGIN ?= 8
+TOP_VT_HOLD_MARGIN ?= 5
+TOP_VT_PIN_HOLD_MARGIN ?= 12
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_1_grt.odb $(CURDIR)/flow/common/route_vt.tcl
+	$(TOP_FINAL_ORFS) do-5_2_route
+	mv $(TOP_FINAL)/5_2_route.odb $(TOP_FINAL)/5_2_route_round.odb
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_vt.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
+	  ROUTE_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ROUTE_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
+	  ROUTE_VT_PIN_HOLD_MARGIN=$(TOP_VT_PIN_HOLD_MARGIN) ROUTE_VT_SDC=$(CURDIR)/constraints/wcs_top.func.sdc
+	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
 	cp $(TOP_FINAL)/6_1_merged.gds $@
 

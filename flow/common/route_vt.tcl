@@ -7,7 +7,8 @@
 # threshold voltage has the same outline and pins, so the route stays as it
 # is.
 #
-# Data paths under ROUTE_VT_SETUP_MARGIN take faster cells. Then, for each
+# Data paths under ROUTE_VT_SETUP_MARGIN take faster cells, and so do the
+# drivers of pins over the slew limit. Then, for each
 # macro whose data inputs still miss the margin, the buffer that drives its
 # clock pin alone takes a slower cell (useful skew), where the macro's
 # launched paths keep the margin and its inputs keep ROUTE_VT_HOLD_MARGIN of
@@ -82,8 +83,146 @@ proc route_vt_slower {master} {
   return $slower
 }
 
-# Macro clock drivers
 set hold_margin $::env(ROUTE_VT_HOLD_MARGIN)
+
+# Same cell at the next faster threshold: R to L, L to SL
+proc route_vt_faster {master} {
+  if {![regsub {_L$} $master {_SL} faster] && ![regsub {_R$} $master {_L} faster]} {
+    return ""
+  }
+  if {![llength [get_lib_cells -quiet */$faster]]} {
+    return ""
+  }
+  return $faster
+}
+
+# Slew misses
+# The driver of a data net with a pin over the SDC's limit takes the next
+# faster threshold, which drives the same wire with a sharper edge. The swap
+# stands where the pin then meets the limit and the driver's paths keep
+# ROUTE_VT_HOLD_MARGIN of hold at the fast corner, or lose none.
+proc route_vt_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set report [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      error "route_vt: unparsed line: $line"
+    }
+    dict set pins $name $slew
+  }
+  return $pins
+}
+
+set slew_pins [route_vt_slew_pins]
+set slew_swapped 0
+dict for {name slew} $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "route_vt: slew pin $name is no cell pin, left out"
+    continue
+  }
+  set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set driver [get_cells -of_objects [lindex $drivers 0]]
+  set master [get_property $driver ref_name]
+  set faster [route_vt_faster $master]
+  if {$faster eq ""} {
+    puts "route_vt: slew pin $name ($slew ps), driver [get_full_name $driver] has no faster cell than $master"
+    continue
+  }
+  set hold_before [route_vt_slack -through [lindex $drivers 0] -path_delay min -corner fast]
+  replace_cell $driver $faster
+  set still_over [dict exists [route_vt_slew_pins] $name]
+  set hold_after [route_vt_slack -through [lindex $drivers 0] -path_delay min -corner fast]
+  set hold_kept [expr {$hold_after eq "" || $hold_after >= $hold_margin || $hold_after >= $hold_before}]
+  if {$still_over || !$hold_kept} {
+    replace_cell $driver $master
+    puts "route_vt: [get_full_name $driver] kept as $master (slew at $name still over: $still_over,\
+      hold [route_vt_ps $hold_after] ps)"
+    continue
+  }
+  incr slew_swapped
+  puts "route_vt: [get_full_name $driver] $master -> $faster, slew at $name $slew ps now within the limit,\
+    hold at the fast corner [route_vt_ps $hold_before] -> [route_vt_ps $hold_after] ps"
+}
+puts "route_vt: [dict size $slew_pins] pins over the slew limit, $slew_swapped drivers made faster"
+
+# Hold into the partitions
+# Flat timing reads hold into a partition's input registers several ps worse
+# than the top does through the partition's timing view (route 12: -3.7 ps
+# flat where the view read +4.5 ps, on west write-back inputs at FF). Where
+# ROUTE_VT_PIN_HOLD_MARGIN is set, each path into a partition pin under it
+# has its cells taken to the next slower threshold voltage, one at a time
+# from the pin back, while the cell's paths keep the setup margin and no
+# pin goes over the slew limit.
+proc route_vt_is_block_pin {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} {
+    return 0
+  }
+  return [[[$db_pin getInst] getMaster] isBlock]
+}
+
+proc route_vt_hold_cells {path} {
+  set cells {}
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || [route_vt_is_block_pin $pin]} continue
+    lappend cells [list $cell $pin]
+  }
+  return $cells
+}
+
+set pin_hold_swapped 0
+if {[info exists ::env(ROUTE_VT_PIN_HOLD_MARGIN)] && $::env(ROUTE_VT_PIN_HOLD_MARGIN) ne ""} {
+  set pin_margin $::env(ROUTE_VT_PIN_HOLD_MARGIN)
+  set slew_count [dict size [route_vt_slew_pins]]
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $pin_margin \
+               -group_path_count 100000 -endpoint_path_count 1]
+  set short {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    if {[route_vt_is_block_pin $endpoint]} {
+      lappend short $endpoint
+    }
+  }
+  puts "route_vt: [llength $short] partition pins under $pin_margin ps of hold at the fast corner"
+  foreach endpoint $short {
+    set hold [route_vt_slack -to $endpoint -path_delay min -corner fast]
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
+    foreach entry [route_vt_hold_cells $path] {
+      if {$hold >= $pin_margin} break
+      lassign $entry cell pin
+      set master [get_property $cell ref_name]
+      set slower [route_vt_slower $master]
+      if {$slower eq ""} continue
+      replace_cell $cell $slower
+      set hold_after [route_vt_slack -to $endpoint -path_delay min -corner fast]
+      set setup_after [route_vt_slack -through $pin -path_delay max]
+      set slew_after [dict size [route_vt_slew_pins]]
+      if {$hold_after <= $hold || ($setup_after ne "" && $setup_after < $margin) || $slew_after > $slew_count} {
+        replace_cell $cell $master
+        continue
+      }
+      incr pin_hold_swapped
+      puts "route_vt: [get_full_name $cell] $master -> $slower, hold at [get_full_name $endpoint]\
+        [route_vt_ps $hold] -> [route_vt_ps $hold_after] ps, setup [route_vt_ps $setup_after] ps"
+      set hold $hold_after
+    }
+    if {$hold < $pin_margin} {
+      puts "route_vt: [get_full_name $endpoint] left at [route_vt_ps $hold] ps of hold"
+    }
+  }
+}
+puts "route_vt: $pin_hold_swapped cells on hold paths into the partitions made slower"
+
+# Macro clock drivers
 set swapped 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
