@@ -16,6 +16,24 @@ set forms {
   MAJI  {AO222 {A1 {A 0} A2 {B 0} B1 {B 0} B2 {C 0} C1 {A 0} C2 {C 0}}}
 }
 
+# Two gates without complements
+# An XOR2 or XNOR2 whose inputs have no complement within reach would take
+# an AND-OR gate and two new inverters, three new cells. A gate of its two
+# inputs and a positive OR-AND or AND-OR gate take two:
+# A ^ B = (A | B) & ~(A & B) and A ~^ B = (A & B) | ~(A | B).
+set unate_forms {
+  XOR2  {OA21x2 NAND2x1}
+  XNOR2 {AO21x2 NOR2x1}
+}
+
+proc flavour_master {name flavour} {
+  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour]
+  if {$master eq "NULL"} {
+    error "eco replace: no $name in flavour $flavour"
+  }
+  return $master
+}
+
 proc replacement_master {kind banned_master} {
   global forms
   regexp {^[A-Z0-9]+?(x[0-9p]+)_ASAP7_75t_([A-Z]+)$} $banned_master -> drive flavour
@@ -146,6 +164,7 @@ set banned [eco_banned_cells $block]
 set replaced {}
 set places {}
 set gates 0
+set input_gates 0
 set complemented 0
 foreach inst $banned {
   set banned_master [[$inst getMaster] getName]
@@ -163,6 +182,37 @@ foreach inst $banned {
   }
 
   # Complements first, while the banned cell still marks the place
+  lassign [$inst getLocation] x y
+  set unate [expr {[dict exists $unate_forms $kind]
+                   && [existing_complement [dict get $nets A] $x $y] eq "NULL"
+                   && [existing_complement [dict get $nets B] $x $y] eq "NULL"}]
+  if {$unate} {
+    lassign [dict get $unate_forms $kind] gate_name input_name
+    incr input_gates
+    set input_gate [odb::dbInst_create $block [flavour_master $input_name $flavour] eco_input_gate_$input_gates]
+    set input_net [odb::dbNet_create $block eco_input_net_$input_gates]
+    [$input_gate findITerm A] connect [dict get $nets A]
+    [$input_gate findITerm B] connect [dict get $nets B]
+    [$input_gate findITerm Y] connect $input_net
+    $input_gate setOrient [$inst getOrient]
+    $input_gate setLocation $x $y
+    $input_gate setPlacementStatus PLACED
+    incr gates
+    set gate [odb::dbInst_create $block [flavour_master $gate_name $flavour] eco_gate_$gates]
+    [$gate findITerm A1] connect [dict get $nets A]
+    [$gate findITerm A2] connect [dict get $nets B]
+    [$gate findITerm B] connect $input_net
+    set output [dict get $nets Y]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    [$gate findITerm Y] connect $output
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    dict set places [$gate getName] [list $x $y]
+    dict incr replaced "$banned_master to [[$gate getMaster] getName] and [[$input_gate getMaster] getName]"
+    continue
+  }
   set sources {}
   foreach {pin source} [lindex [dict get $forms $kind] 1] {
     lassign $source from polarity
@@ -208,9 +258,9 @@ set cleared [eco_clear_wires $changed]
 dict for {change count} $replaced {
   puts [format "eco replace: %4d %s" $count $change]
 }
-puts "eco replace: [llength $banned] banned cells replaced by $gates gates, $complemented complements taken:\
-  $found_on_net from an inverter on the net, $found_on_tree from elsewhere on its buffer tree,\
-  $inverters from new inverters"
+puts "eco replace: [llength $banned] banned cells replaced by $gates gates, $input_gates of them with a gate of\
+  their inputs, $complemented complements taken: $found_on_net from an inverter on the net,\
+  $found_on_tree from elsewhere on its buffer tree, $inverters from new inverters"
 puts "eco replace: [llength $changed] new cells, $moved gates moved off the banned cell's place by legalisation,\
   $cleared nets on them to be routed again"
 set left [llength [eco_banned_cells $block]]
