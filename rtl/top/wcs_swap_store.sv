@@ -54,8 +54,10 @@ module wcs_swap_store (
   logic [7:0] fill_address [4];
 
   always_comb begin
+    logic [6:0] row;
     for (int p = 0; p < 4; p++) begin
-      drain_address[p] = {drain_context[4*p +: 3], drain_row[p][6:2] + {4'd0, phase_next < drain_row[p][1:0]}};
+      row = drain_row[p];
+      drain_address[p] = {drain_context[4*p +: 3], row[6:2] + {4'd0, phase_next < row[1:0]}};
       fill_address[p]  = {fill_context[4*p +: 3], fill_next_row[7*p+2 +: 5]};
     end
   end
