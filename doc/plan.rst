@@ -496,6 +496,19 @@ five endpoints that the round had left passing came out 1.2 to 16.5 ps short
 after the second route (top route 10); with 15 ps the top's worst setup
 endpoint read +7.5 ps at sign-off (top route 11).
 
+The top then takes threshold swaps on its second route
+(``flow/common/route_vt.tcl``, described under Kit update), which change no
+wire. Data cells on paths under 8 ps go to a faster threshold voltage, and
+so does the driver of a data net with a pin over the slew limit. Then each
+path into a partition pin under 12 ps of hold at FF has its cells taken to a
+slower threshold voltage, from the pin back, while they keep the setup
+margin. Flat timing reads hold into a partition's input registers several
+ps worse than the partition's view does: on top route 12 the west
+write-back inputs read -3.7 ps flat at FF where the view read +4.5 ps. On
+that route the swaps took setup from -6.9 to +8.9 ps in the flow's own
+report, cleared the one pin over the slew limit (320.02 ps), and raised 25
+partition pins to 12 ps of hold with 33 cells (``runs/wcs_top-route-12.rst``).
+
 Test
 ----
 
@@ -711,7 +724,14 @@ Changes since the freeze:
   the drain saved it and overwrite the saved wave without any error. Bench
   test ``map_race``.
 
-Both changes are top logic only, so the partition's layout stands and the
+- The swap store's row counts and macro address registers are packed arrays
+  (commit 731cf3a, ``runs/wcs_top-route-12.rst``). As unpacked arrays,
+  synthesis named their bits after pairs of elements (bit 0 of row count 2
+  as ``drain_row[1][0]``), and the register comparison of the final netlist
+  with the RTL paired 27 registers and 20 macro inputs wrongly. The
+  behaviour is the same.
+
+These changes are top logic only, so the partition's layout stands and the
 top is laid out again from synthesis; the kit-update ECO then runs on the
 new top as on the old one.
 
@@ -725,6 +745,14 @@ length rises by 10% in the layer RC and the extraction rules. The ECO maps
 each banned cell to allowed gates in place, repairs timing with the new
 capacitance and routes incrementally, changing at most 5% of instances and
 moving no macro or port.
+
+An XOR2 or XNOR2 becomes one AO22 on both polarities of its inputs, each
+complement taken from an inverter within 20 um or from a new one. At the
+top, where the mended context table's counters and comparators leave 581
+banned cells, a cell with no complement of either input takes a NAND2 and an
+OA21 (XOR2) or a NOR2 and an AO21 (XNOR2) instead, two new cells in place of
+three. On top route 12 that cut the replacement from 1,546 to 1,403 changed
+instances (``runs/wcs_top-route-12.rst``).
 
 Like the frozen flow, each level's ECO then repairs once more on its routed
 and extracted result, with the updated rules, and routes again. The ECO keeps
@@ -752,8 +780,9 @@ few long drain nets that each second route lays anew.
 The top's ECO therefore ends with a step on the finished route that changes
 no wire (``flow/common/route_vt.tcl``). Cells of another threshold voltage
 have the same outline and pins, so the step swaps data cells on paths under
-8 ps to faster ones, and then gives a store macro whose write data still
-misses 8 ps a later capture edge: the buffer that drives its clock pin alone
+8 ps, and the drivers of data pins over the slew limit, to faster ones, and
+then gives a store macro whose write data still misses 8 ps a later capture
+edge: the buffer that drives its clock pin alone
 goes from LVT to RVT (about 8 ps later at SS, 4 ps at FF), where the macro's
 own launched paths keep 8 ps of setup and its inputs 5 ps of hold at FF. On
 the trial of ``runs/wcs_top-eco-5.rst`` it swapped five data cells and the

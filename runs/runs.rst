@@ -532,3 +532,30 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``clock-study-1.rst``
+   * - wcs_top route 12: the mended context table (commits d816b59, e336886) on release 1.2's partition, threshold swaps on the second route
+     - GDS, whole sign-off, own checks of the frozen top
+     - +8.9 (flow report after the swaps; -6.9 before)
+     - 0
+     - +4.5 at FF (sign-off); flat -3.7 at FF
+     - 0
+     - pass (456 of 2,280 windows)
+     - not read
+     - ``wcs_top-route-12.rst``
+   * - wcs_top ECO trial on route 12 (``ecotry``): two-gate replacement, first repair round
+     - first repair round, change count
+     - -3.1 (repair estimate)
+     - -17.7
+     - +1.2 at FF (repair estimate)
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-route-12.rst``
+   * - wcs_top route 13: the packed swap store (commit 731cf3a), flow of 2287cef
+     - GDS, sign-off of timing and constraints, flat timing
+     - +10.4 (sign-off)
+     - 0
+     - +9.3 at FF (sign-off); flat +3.2 at FF
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-route-13.rst``

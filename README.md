@@ -17,8 +17,9 @@ trial variant `treefinal12`, which `make picture-vrf-routed
 VRF_FINAL_VARIANT=treefinal12` drew): eight register bank macros in one row
 as four pairs whose pins face the shared channels, request decode on the
 west, operand registers on the east, the swap buses from the north face on
-M5 and M6. The routed top of clean run 5 (`make picture-top-routed` on that
-run's top) is `doc/wcs_top_routed.png`: the four partitions as abstracts
+M5 and M6. The routed top of top route 13, the current top
+(`make picture-top-routed`), is `doc/wcs_top_routed.png`: the
+four partitions as abstracts
 with the swap buses crossing them on M7, the store and swap logic in the
 middle region. The placed pictures of the first pass are
 `doc/wcs_vrf_placed.png` and `doc/wcs_top_placed.png`.
@@ -30,25 +31,47 @@ not signed off.** Commits d816b59 and e336886 mend two faults of the
 context table (plan, RTL freeze): a context given a new home by MAP_ENTRY
 filled with its quarters rotated, and a MAP_ENTRY write resting on an old
 shadow read could overwrite a wave that a drain had saved after the read.
-The top of this RTL has been synthesized and placed again, and its first
-detailed route was still running when this commit was made, so no routed
-top, top ECO or top sign-off of the current RTL exists yet. The partition's
-RTL and layout are unchanged (its routed database is the release's). The
-shift constraints of both levels now hold the scan flops' SE pins rather
-than the `scan_en` port, so that plain OpenSTA (the hand-off SDC, the CI
-placement check, flat timing and the clock report) times the registers
-behind the clock gates; the CI check no longer sets unconstrained endpoints
-apart. The partition's sign-off on this commit's constraints
-(`runs/shift-gated-registers.rst`) passes every check but `electrical`:
-the live port shows `scan_en` driving 8 SE pins without a port buffer. The
-clock report now also runs on the ECO databases (`make clock-report-vrf-eco`,
-`make clock-report-top-eco`, part of `make signoff`), and on the partition's
-ECO two clock gate pins read 105.1 ps at SS against 100 ps. Both misses are
-listed in `signoff/pending`. The figures below are release 1.2's, of the
-RTL before the mend, except where a row names this commit.
+The partition's RTL and layout are unchanged (its routed database is the
+release's). The shift constraints of both levels hold the scan flops' SE
+pins rather than the `scan_en` port, so that plain OpenSTA (the hand-off
+SDC, the CI placement check, flat timing and the clock report) times the
+registers behind the clock gates, and the CI check fails on any
+unconstrained endpoint (`runs/shift-gated-registers.rst`). The clock report
+also runs on both ECO databases.
+
+The top of the mended RTL was laid out once, as top route 12
+(`runs/wcs_top-route-12.rst`), and its whole sign-off read SIGNOFF FAIL (27 checks pass; setup +8.9 ps,
+hold +4.5 ps at FF, DRC and LVS pass).
+Its register comparison with the RTL (`rtl`) failed on the swap store,
+whose unpacked register arrays synthesis had named after pairs of elements.
+Commit 731cf3a packs them, and on that synthesis `rtl` passes on the
+placed netlist. On route 12 flat timing also missed hold at FF by 3.7 ps on
+west write-back inputs, so the frozen top now ends with threshold swaps on
+its second route (`flow/common/route_vt.tcl`) that fix setup and slew and
+slow the paths into partition pins to 12 ps of hold.
+
+The current top is top route 13 (`runs/wcs_top-route-13.rst`), laid out
+from synthesis with both changes. Only its timing sign-off and flat timing
+were run: setup +10.4 ps at SS, hold +9.3 ps at FF, flat timing passes
+(setup +8.7 ps, hold +3.2 ps at FF), and one pin misses the slew limit
+(`place27969/A`, 333.2 ps against 320 ps). Its whole sign-off (DRC, LVS,
+`rtl`, `levels` and the rest) and its other own checks have not been run.
+The kit-update ECO of route 12
+stopped at its change count (5.31% after the first repair, 4.91% with the
+cheaper replacement of commit 111532c), and no top ECO, top ECO
+sign-off or ECO flat timing of the mended RTL exists yet.
+
+The partition ECO's sign-off on the new constraints reads SIGNOFF OPEN (28
+checks pass; setup +4.2 ps, hold +2.5 ps at FF), and the partition's reads
+SIGNOFF OPEN (27 pass): both for `electrical`, because the live port shows
+`scan_en` driving 8 SE pins without a port buffer. On the partition's ECO
+two clock gate pins read 105.1 ps at SS against 100 ps. These misses stand
+in `signoff/pending`.
+
+No clean `make signoff` of the current commit has been run.
 
 The figures below are release 1.2's, of the RTL before the mend, except
-where a row names this commit.
+where a row names a later run.
 
 **Release 1.2 is commit a156e12** (`doc/release.rst`, `runs/clean-pass-6.rst`):
 clean run 6, one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
