@@ -65,6 +65,7 @@ export PRE_IO_PLACEMENT_TCL = $(VRF_FLOW_DIR)/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VRF_ROOT)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(VRF_ROOT)/flow/common/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = $(VRF_ROOT)/flow/common/supplies.tcl
 export PRE_RESIZE_TCL = $(VRF_ROOT)/flow/common/scan_enable.tcl
 export POST_RESIZE_TCL = $(VRF_ROOT)/flow/common/supplies.tcl
