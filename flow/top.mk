@@ -140,13 +140,20 @@ $(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route
 TOP_VT_SETUP_MARGIN ?= 8
 TOP_VT_HOLD_MARGIN ?= 5
 TOP_VT_PIN_HOLD_MARGIN ?= 12
+# Margin kept for the kit-update ECO: paths into the store SRAMs and the swap
+# controller's registers are swapped to 50 and 90 ps more setup than the rest
+# (flow/common/route_vt.tcl). On top route 13 the ECO's replacement and raised
+# capacitance took up to 58 and 93 ps from them, and its first repair spent 328
+# threshold swaps and still missed by 33 ps.
+TOP_VT_ECO_MARGIN ?= u_swap_store.bank*.macro*.u_sram.u_macro 50 u_swap_ctrl.* 90
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_1_grt.odb $(CURDIR)/flow/common/route_vt.tcl
 	$(TOP_FINAL_ORFS) do-5_2_route
 	mv $(TOP_FINAL)/5_2_route.odb $(TOP_FINAL)/5_2_route_round.odb
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_vt.tcl RUN_LOG_NAME_STEM=5_2_route_vt \
 	  ROUTE_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ROUTE_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
-	  ROUTE_VT_PIN_HOLD_MARGIN=$(TOP_VT_PIN_HOLD_MARGIN) ROUTE_VT_SDC=$(CURDIR)/constraints/wcs_top.func.sdc
+	  ROUTE_VT_PIN_HOLD_MARGIN=$(TOP_VT_PIN_HOLD_MARGIN) ROUTE_VT_ECO_MARGIN='$(TOP_VT_ECO_MARGIN)' \
+	  ROUTE_VT_SDC=$(CURDIR)/constraints/wcs_top.func.sdc
 	$(TOP_FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-klayout_tech do-klayout do-gds-merged
 	cp $(TOP_FINAL)/6_1_merged.gds $@

@@ -55,6 +55,39 @@ repair_timing -setup -setup_margin $margin -sequence vt_swap -match_cell_footpri
   -skip_last_gasp -verbose
 route_vt_summary "data swaps"
 
+# Margin for the kit-update ECO
+# ROUTE_VT_ECO_MARGIN lists cell patterns, each with a setup margin in ps over
+# the SDC's uncertainty. Paths captured by the matching registers and macros
+# are swapped to that margin in a second pass, while the new uncertainty is
+# set on their clock pins, and the SDC's uncertainty then stands again. These
+# are the paths that lost most in the kit update's replacement and raised wire
+# capacitance on the trial ECO of top route 13 (the drain data into the store
+# SRAMs up to 58 ps, the swap controller's command decode up to 93 ps). Swaps
+# made here in the frozen design are changes that the ECO need not make.
+if {[info exists ::env(ROUTE_VT_ECO_MARGIN)] && $::env(ROUTE_VT_ECO_MARGIN) ne ""} {
+  set sdc_file [open $::env(ROUTE_VT_SDC)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $sdc_text -> sdc_uncertainty]} {
+    error "route_vt: no setup uncertainty in $::env(ROUTE_VT_SDC)"
+  }
+  set eco_clock_pins {}
+  foreach {pattern extra} $::env(ROUTE_VT_ECO_MARGIN) {
+    set pins [get_pins -of_objects [get_cells $pattern] -filter "is_clock"]
+    if {![llength $pins]} {
+      error "route_vt: no clock pin on cells $pattern"
+    }
+    set_clock_uncertainty -setup [expr {$sdc_uncertainty + $extra}] $pins
+    lappend eco_clock_pins {*}$pins
+    puts "route_vt: [llength $pins] clock pins of $pattern at $extra ps of extra setup margin"
+  }
+  repair_timing -setup -setup_margin $margin -sequence vt_swap -match_cell_footprint \
+    -skip_last_gasp -verbose
+  route_vt_summary "ECO margin swaps, with the margin"
+  unset_clock_uncertainty -setup $eco_clock_pins
+  route_vt_summary "ECO margin swaps"
+}
+
 # Worst slack of paths through a set of pins, or "" without one
 proc route_vt_slack {args} {
   set path [lindex [find_timing_paths {*}$args] 0]
