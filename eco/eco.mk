@@ -154,10 +154,13 @@ ECO_TOP_FIRST = $(ECO_TOP_WORK)/results/asap7/wcs_top/$(ECO_TOP_VARIANT)
 ECO_TOP_FINAL_VARIANT ?= final
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT)
 
+# The top's ECO routes at the frozen top's thread count, since the router's
+# result follows it.
+ECO_TOP_THREADS ?= $(TOP_ROUTE_CORES)
 ECO_TOP_DONT_USE = $(TOP_DONT_USE) $(addsuffix _ASAP7_75t_*,$(ECO_BANNED))
 ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wcs_top/config.mk \
                WORK_HOME=$(ECO_TOP_WORK) PLATFORM_DIR=$(ECO_PLATFORM) FLOW_VARIANT=$(ECO_TOP_VARIANT) \
-               NUM_CORES=$(ECO_THREADS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) DONT_USE_CELLS='$(ECO_TOP_DONT_USE)' \
+               NUM_CORES=$(ECO_TOP_THREADS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) DONT_USE_CELLS='$(ECO_TOP_DONT_USE)' \
                VRF_ABSTRACT=$(ECO_TOP_VIEWS) VRF_GDS=$(ECO_TOP_VRF_GDS)
 ECO_TOP_RUN = $(ECO_TOP_ORFS) run
 
@@ -189,13 +192,14 @@ $(ECO_TOP_FIRST)/2_eco_replace.odb: $(ECO_TOP_FIRST)/1_eco_read.odb $(ECO_DIR)/e
 
 # The replacement alone takes over 3% of the top's instances, so the repair
 # gets what is left of the 5%: a share of all instances (taps included) for
-# buffers in each of setup and hold, and setup repair on the worst 5% of the
-# failing endpoints, without the resizer's last-gasp pass. The changes are
-# counted before the route, and a repaired database over the limit is set
-# aside.
-ECO_TOP_SETUP_BUFFER_PERCENT ?= 0.15
+# buffers in each of setup and hold, and setup repair on every failing
+# endpoint, without the resizer's last-gasp pass. The frozen top keeps extra
+# setup margin where the replacement and the raised capacitance hit hardest
+# (TOP_VT_ECO_MARGIN), so few endpoints fail here. The changes are counted
+# before the route, and a repaired database over the limit is set aside.
+ECO_TOP_SETUP_BUFFER_PERCENT ?= 0.5
 ECO_TOP_HOLD_BUFFER_PERCENT ?= 0.15
-ECO_TOP_SETUP_ENDPOINTS ?= 5
+ECO_TOP_SETUP_ENDPOINTS ?= 100
 ECO_TOP_SETUP_MARGIN ?= 0
 
 $(ECO_TOP_FIRST)/5_1_grt.odb: $(ECO_TOP_FIRST)/2_eco_replace.odb $(ECO_DIR)/eco_top_repair.tcl \

@@ -12,9 +12,10 @@ eco_extract 3_eco_repair
 eco_summary replaced
 
 # Repair
-# Setup is repaired on the worst share of the failing endpoints alone. Taken
-# over all 778 of them on top route 6, the repair resized 1,152 cells, about
-# twice what is left of the 5% after the replacement.
+# TNS_END_PERCENT sets the share of failing endpoints that setup repair takes.
+# Taken over all 778 of them on top route 6, whose frozen design kept no ECO
+# margin, the repair resized 1,152 cells, about twice what is left of the 5%
+# after the replacement.
 set masters_before [eco_masters $block]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design_helper
