@@ -245,6 +245,11 @@ ECO_TOP_SLEW_REPEAT ?= 120
 # to 4.98% (runs/wcs_top-eco-4.rst).
 ECO_TOP_PIN_BUFFER_MIDPOINT ?=
 ECO_TOP_PIN_BUFFER_MIDPOINT_MAX ?= 25
+# Registers whose clock pin reads over the partition's leaf slew at SS are
+# moved to within 10 um of their leaf driver, since the ECO keeps the tree. On
+# top route 13 the ring reset synchronizer's two flops lay 77 um from their
+# BUFx12 and read 90.2 ps at TT against 60 ps.
+ECO_TOP_CLOCK_SINK_SLEW ?= $(VRF_CLOCK_LEAF_SLEW)
 ECO_TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(ECO_TOP_WORK)/$(kind)/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT))
 ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_BUFFER_REMOVAL=1 \
                      ROUTE_REPAIR_PRE_TCL=$(CURDIR)/flow/wcs_top/route_layers.tcl \
@@ -262,7 +267,8 @@ ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_
                      SLEW_EXTRACTED_REPEAT=$(ECO_TOP_SLEW_REPEAT) \
                      ROUTE_REPAIR_PIN_BUFFER_MIDPOINT=$(ECO_TOP_PIN_BUFFER_MIDPOINT) \
                      ROUTE_REPAIR_PIN_BUFFER_MIDPOINT_MAX=$(ECO_TOP_PIN_BUFFER_MIDPOINT_MAX) \
-                     ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*'
+                     ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
+                     ROUTE_REPAIR_CLOCK_SINK_SLEW=$(ECO_TOP_CLOCK_SINK_SLEW) ROUTE_REPAIR_CLOCK_SINK_REACH=10
 
 $(ECO_TOP_RESULTS)/5_1_grt.odb: $(ECO_TOP_FIRST)/6_final.gds $(CURDIR)/flow/common/route_repair.tcl \
                                  $(CURDIR)/flow/common/pin_buffer.tcl $(CURDIR)/flow/common/slew_extracted.tcl

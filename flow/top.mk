@@ -110,6 +110,11 @@ TOP_HOLD_PAD_MARGIN = 15
 # route 10 (M7 whole) five endpoints that the round left passing read 1.2 to
 # 16.5 ps short after the second route.
 TOP_SETUP_MARGIN ?= 15
+# Registers whose clock pin reads over the partition's leaf slew at SS on the
+# first route are moved to within 10 um of their leaf driver. On top route 13
+# the tree builder left the ring reset synchronizer's two flops 77 um from
+# their BUFx12, and sign-off read 90.2 ps at TT against 60 ps.
+TOP_CLOCK_SINK_SLEW ?= $(VRF_CLOCK_LEAF_SLEW)
 TOP_FINAL_VARIANT ?= final
 TOP_FINAL = $(TOP_WORK)/results/asap7/wcs_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/wcs_top/$(TOP_FINAL_VARIANT))
@@ -121,6 +126,7 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
                  ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT) \
                  ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
+                 ROUTE_REPAIR_CLOCK_SINK_SLEW=$(TOP_CLOCK_SINK_SLEW) ROUTE_REPAIR_CLOCK_SINK_REACH=10 \
                  SKIP_BUFFER_REMOVAL=1
 
 $(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl

@@ -76,6 +76,7 @@ proc clock_sink_find {} {
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew <= $sink_limit} continue
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] != 1} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
