@@ -509,6 +509,18 @@ that route the swaps took setup from -6.9 to +8.9 ps in the flow's own
 report, cleared the one pin over the slew limit (320.02 ps), and raised 25
 partition pins to 12 ps of hold with 33 cells (``runs/wcs_top-route-12.rst``).
 
+The same step keeps setup margin for the kit-update ECO, which has 5% of the
+instances to spend and needs most of them for the replacement. Paths
+captured by the store SRAMs and by the swap controller's registers are
+swapped to 50 and 90 ps more setup than the SDC asks, with that much more
+clock uncertainty on their clock pins for the pass. On a trial ECO of top
+route 13 without this margin, the replacement and the raised capacitance
+took up to 58 ps from the drain data into the store and up to 93 ps from
+the swap controller's command decode, and the first repair spent 328
+threshold swaps and still missed by 33 ps. With it, the step swapped 428
+cells on route 13 (setup +10.4 to +25.1 ps, hold unchanged), and the ECO's
+first repair met setup with 22 resized cells (``runs/wcs_top-route-13.rst``).
+
 Test
 ----
 

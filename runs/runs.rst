@@ -559,3 +559,21 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``wcs_top-route-13.rst``
+   * - wcs_top ECO trial on route 13 (scratch): replacement and first repair, over 5% of the failing endpoints and over all
+     - first repair round, change count
+     - -33.0 and -26.6 (repair estimate)
+     - -345 and -51
+     - +7.4 at FF (repair estimate)
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-route-13.rst``
+   * - wcs_top route 13 with the ECO margin swaps (commit ec68e9b), second route of route 13
+     - GDS, whole sign-off, own checks
+     - +24.4 (sign-off)
+     - 0
+     - +9.3 at FF (sign-off); flat +3.2 at FF
+     - 0
+     - pass (456 of 2,280 windows)
+     - 211,191 (with fill)
+     - ``wcs_top-route-13.rst``
