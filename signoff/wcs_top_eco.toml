@@ -23,13 +23,13 @@ gds = "$eco/6_final.gds"
 
 # New gates and inverters take the banned cells' places and move where they do
 # not fit, so placement is not frozen here. The macros and partitions are held
-# by make eco-top-check. The store macros' own clock buffers may change
-# threshold voltage in the last step of the ECO (flow/common/route_vt.tcl).
+# by make eco-top-check. The last step of the ECO (flow/common/route_vt.tcl)
+# may slow a store macro's own clock buffer (clk_sram_*) for useful skew; on
+# this layout it slows none, so the whole clock tree is held.
 [frozen]
 start = "$frozen/final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clk_sram_*"]
-reason = "kit-update ECO: banned cells replaced in place, timing repaired for the raised capacitance, no port or pin changed; the clock tree stays as frozen but for the buffer that drives each store macro's clock pin alone (clk_sram_*), which may take the same cell at a slower threshold voltage to move that macro's capture edge later (useful skew) where its data inputs miss setup"
+reason = "kit-update ECO: banned cells replaced in place, timing repaired for the raised capacitance, no port, pin or clock tree cell changed"
 
 # The kit's one set of extraction rules, with M2 to M7 capacitance raised, at
 # every corner

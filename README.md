@@ -51,22 +51,40 @@ its second route (`flow/common/route_vt.tcl`) that fix setup and slew and
 slow the paths into partition pins to 12 ps of hold.
 
 The current top is top route 13 (`runs/wcs_top-route-13.rst`), laid out
-from synthesis with both changes. Only its timing sign-off and flat timing
-were run: setup +10.4 ps at SS, hold +9.3 ps at FF, flat timing passes
-(setup +8.7 ps, hold +3.2 ps at FF), and one pin misses the slew limit
-(`place27969/A`, 333.2 ps against 320 ps). Its whole sign-off (DRC, LVS,
-`rtl`, `levels` and the rest) and its other own checks have not been run.
-The kit-update ECO of route 12
-stopped at its change count (5.31% after the first repair, 4.91% with the
-cheaper replacement of commit 111532c), and no top ECO, top ECO
-sign-off or ECO flat timing of the mended RTL exists yet.
+from synthesis with both changes, and ending with threshold swaps that keep
+setup margin for the kit-update ECO on the paths into the store SRAMs and
+the swap controller's registers (commit ec68e9b; the second route itself
+was not run again). Its whole sign-off reads **SIGNOFF FAIL** (26 checks
+pass): setup +24.4 ps at SS, hold +9.3 ps at FF, `rtl`, LVS and DRC pass.
+It fails `clocks`, because the ring reset synchronizer's two flops sit 77 um
+from their leaf buffer and read 90.2 ps at TT against 60 ps, and `levels`,
+because the partition's sign-off is OPEN; one pin misses the slew limit
+(`place27969/A`, 333.2 ps against 320 ps, open). Each stands in
+`signoff/pending`. Commit 01beb2b moves such registers to their leaf driver
+in the top's repair rounds, and commit a29073a gives the partition's
+`scan_en` its port buffer; neither has been laid out in the frozen design
+yet. Every own check of the frozen top passes (flat timing: setup +12.7 ps,
+hold +3.2 ps at FF).
 
-The partition ECO's sign-off on the new constraints reads SIGNOFF OPEN (28
-checks pass; setup +4.2 ps, hold +2.5 ps at FF), and the partition's reads
-SIGNOFF OPEN (27 pass): both for `electrical`, because the live port shows
-`scan_en` driving 8 SE pins without a port buffer. On the partition's ECO
+The partition's sign-off, run again on 2026-12-29 after the top's RTL
+change, reads SIGNOFF OPEN (28 checks pass), and the partition ECO's
+SIGNOFF OPEN (29 pass; setup +4.2 ps, hold +2.5 ps at FF): both for
+`electrical`, because the live port shows `scan_en` driving 8 SE pins
+without a port buffer. On the partition's ECO
 two clock gate pins read 105.1 ps at SS against 100 ps. These misses stand
 in `signoff/pending`.
+
+The kit-update ECO of route 13 (`runs/wcs_top-eco-6.rst`, `make eco-top`
+at 8 threads) replaced 556 banned cells and changed 4.30% of the top's
+instances (1,549; limit 5%), with setup +8.5 ps and hold +10.1 ps in the
+flow's own report and no pin over the slew limit. Its flat timing passes
+(setup +3.3 ps at SS, hold +2.5 ps at FF), as do its clock report (94.2 ps
+at worst, none over 100 ps) and the change count. Its whole sign-off
+(`signoff run signoff/wcs_top_eco.toml --record`) had passed timing at
+this commit (setup +8.5 ps at SS, hold +10.1 ps at FF, no slew pin),
+`frozen`, `electrical` and equivalence, with DRC and the rest still
+running; its verdict cannot be PASS while `levels` waits for the
+partition. `make handoff-eco handoff-check-eco` passes.
 
 No clean `make signoff` of the current commit has been run.
 
@@ -110,7 +128,7 @@ The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
-Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
+Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. "top route 13" is the current frozen top, with its ECO margin swaps (`runs/wcs_top-route-13.rst`, flow of commit ec68e9b), and "top ECO 6" its kit-update ECO (`runs/wcs_top-eco-6.rst`, flow of commit 01beb2b); both rest on the partition and partition ECO of release 1.2. Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -137,30 +155,30 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 | SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, release run |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, release run |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 99.4 ps at SS and 92.4 ps at FF (a clock gate copy), none over; partition ECO 105.1 ps at SS, two pins over (listed in `signoff/pending`) | `make clock-report-vrf`, `make clock-report-vrf-eco`, commit of this row |
-| top setup, SS, extracted, sign-off | 0 | +7.5 ps (drain data into the store); clean run 4: +1.1 ps; release run: -34.4 ps | clean run 5 |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.1 ps at FF) | clean run 5 |
+| top setup, SS, extracted, sign-off | 0 | +24.4 ps (`wb_data[228]` into `u_vrf0`); clean run 5: +7.5 ps; clean run 4: +1.1 ps; release run: -34.4 ps | top route 13 |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.3 ps at FF); clean run 5: +9.1 ps at FF | top route 13 |
 | top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
-| top register clock pin slew at TT | 60 ps | 43.5 ps (none over) | clean run 5 |
-| top pins over the slew limit, every corner | none | none (worst 305.8 ps at SS); release run: 5 / 4 / 4 | clean run 5 |
-| flat timing across both levels, slow `func` | 0 | setup +2.7 ps (drain crossbar), hold +11.4 ps; clean run 4: -2.8 ps | `make flat-timing`, clean run 5 |
-| flat timing, fast `func` and `shift` | 0 | hold +2.8 ps and +1.6 ps | `make flat-timing`, clean run 5 |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -38.1 to +19.7 ps at SS, -21.0 to +16.6 ps at FF | `make flat-timing`, clean run 5 |
+| top register clock pin slew at TT | 60 ps | **90.2 ps, 2 of 2,458 pins over** (ring reset synchronizer); clean run 5: 43.5 ps | top route 13 |
+| top pins over the slew limit, every corner | none | **1 at SS** (`place27969/A`, 333.2 ps); clean run 5: none; release run: 5 / 4 / 4 | top route 13 |
+| flat timing across both levels, slow `func` | 0 | setup +12.7 ps, hold +11.4 ps; clean run 5: +2.7 ps; clean run 4: -2.8 ps | `make flat-timing`, top route 13 |
+| flat timing, fast `func` and `shift` | 0 | hold +3.2 ps in both; clean run 5: +2.8 ps and +1.6 ps | `make flat-timing`, top route 13 |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -44.2 to +19.8 ps at SS, -23.9 to +18.7 ps at FF | `make flat-timing`, top route 13 |
 | top static IR drop | 2.0% | 0.82% (worst rail) | clean run 5 |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; DRC on 456 of 2,280 windows, as the command chooses, LVS, routing, equivalence, bench, mutants, coverage, `levels` among them) | clean run 5 |
+| top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (26 checks pass; failed `clocks` and `levels`, `electrical` open; DRC on 456 of 2,280 windows, LVS, `rtl`, equivalence, bench, mutants among those passing); clean run 5: SIGNOFF PASS | top route 13 |
 | top power (workload, TT) | none given | 330.4 mW | release run |
 | top instances of its own | about 18,000 | 35,299 logic cells routed, beside 4 partitions and 8 store macros (route 4: 27,156) | `make check-targets-top`, release run |
 | top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, release run |
-| SLVT share, top | at most 35% | 7.8% of the top's logic cells | `make check-targets-top`, release run |
+| SLVT share, top | at most 35% | 9.8% of the top's logic cells | `make check-targets-top`, top route 13 |
 | scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, release run |
 | scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8, top 37 of 37 | `make scan-inputs-vrf`, `make scan-inputs-top`, release run |
-| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner (core tree 81.1 ps at worst, ring tree 69.8 ps) | `make clock-report-top`, release run |
+| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner (core tree 85.7 ps at worst, ring tree 95.3 ps at the reset synchronizer); release run: 81.1 and 69.8 ps | `make clock-report-top`, top route 13 |
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.30% (355 changed: 262 added, 63 removed, 29 resized, 1 moved, the repair round on the routed ECO included); release run: 0.95% | `make eco-check`, clean run 5 |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left (448 replaced), 4.88% (1,721 changed: 892 added, 448 removed, 381 resized), no macro, partition or port moved; clean run 5: 4.70% | `make eco-top-check`, clean run 6 |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left (556 replaced), 4.30% (1,549 changed: 950 added, 556 removed, 41 resized, 2 moved), no macro, partition or port moved; clean run 6: 4.88% | `make eco-top-check`, top ECO 6 |
 | partition ECO timing with the updated rules, sign-off | 0 | setup +4.2 ps, hold +2.5 ps at FF, no slew pin (worst 309.3 ps), TT clock pins 46.6 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 4: setup -7.4 ps, 5 slew pins | clean run 5 |
-| top ECO timing with the updated rules, sign-off | 0 | setup +3.2 ps (drain data of `u_vrf3` bit 194 into store bank 3), hold +7.0 ps at FF, no slew pin (worst 305 ps at SS), whole sign-off SIGNOFF PASS (30 checks pass); clean run 5: -29.4 ps and 2 / 2 / 2 slew pins; clean run 4: -37.3 ps | clean run 6 |
-| flat timing of the ECO, slow `func` / fast `func` | 0 | setup -1.1 ps (the same path) / hold +2.5 ps, DR-10 -38.7..+19.1 ps at SS; clean run 5: -35.7 / +2.5 ps; clean run 4: -41.1 / -7.3 ps | `make flat-timing-eco`, clean run 6 |
+| top ECO timing with the updated rules, sign-off | 0 | setup +8.5 ps (the swap controller's command decode into the context table), hold +10.1 ps at FF, no slew pin; clean run 6: +3.2 ps; clean run 5: -29.4 ps | top ECO 6 |
+| flat timing of the ECO, slow `func` / fast `func` | 0 | setup +3.3 ps / hold +2.5 ps, DR-10 -44.5..+20.6 ps at SS; clean run 6: -1.1 / +2.5 ps; clean run 5: -35.7 / +2.5 ps | `make flat-timing-eco`, top ECO 6 |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck`, release run |
 
