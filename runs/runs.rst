@@ -578,11 +578,11 @@ router's total. Each run has a short record in this folder.
      - 211,191 (with fill)
      - ``wcs_top-route-13.rst``
    * - wcs_top ECO 6 on route 13 with the ECO margin, flow of 01beb2b
-     - GDS, sign-off of timing, own checks
+     - GDS, whole sign-off (SIGNOFF OPEN, levels), own checks
      - +8.5 (sign-off)
      - 0
      - +10.1 at FF (sign-off); flat +2.5 at FF
      - 0
-     - running at the record's commit
+     - pass
      - 211,191 (with fill)
      - ``wcs_top-eco-6.rst``

@@ -85,7 +85,7 @@ sign-off run failed ``frozen`` on that unmatched exception after 4 minutes,
 and was stopped and started again with the whole clock tree held.
 
 Whole sign-off (``signoff run signoff/wcs_top_eco.toml -j 6 --record``),
-started at 19:56, first lines::
+started at 19:56 and ended at 21:53::
 
   PASS  equiv        6 of 6 items passed, 166 s
   PASS  parasitics   3 of 3 items passed, 179 s
@@ -93,9 +93,13 @@ started at 19:56, first lines::
   PASS  slack        42 of 42 items passed, 183 s
   PASS  corners      14 of 14 items passed, 193 s
   PASS  frozen       5 of 5 items passed, 226 s
+  PASS  lvs          7 of 7 items passed, 1404 s
+  PASS  drc          3 of 3 items passed, 5879 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF OPEN wcs_top-eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
 
 Setup +8.5 ps at SS (``u_swap_ctrl.command_fill_wave[2]`` into the context
-table's ``entry_wave[93]``), hold +10.1 ps at FF.
+table's ``entry_wave[93]``), hold +10.1 ps at FF. ``runs/signoff.csv`` holds this run's figures for ``wcs_top-eco``.
 
 
 ``make handoff-eco handoff-check-eco`` passes on the ECO's hand-off folders.

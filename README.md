@@ -80,11 +80,10 @@ instances (1,549; limit 5%), with setup +8.5 ps and hold +10.1 ps in the
 flow's own report and no pin over the slew limit. Its flat timing passes
 (setup +3.3 ps at SS, hold +2.5 ps at FF), as do its clock report (94.2 ps
 at worst, none over 100 ps) and the change count. Its whole sign-off
-(`signoff run signoff/wcs_top_eco.toml --record`) had passed timing at
-this commit (setup +8.5 ps at SS, hold +10.1 ps at FF, no slew pin),
-`frozen`, `electrical` and equivalence, with DRC and the rest still
-running; its verdict cannot be PASS while `levels` waits for the
-partition. `make handoff-eco handoff-check-eco` passes.
+(`signoff run signoff/wcs_top_eco.toml --record`) reads **SIGNOFF OPEN**
+(29 checks pass: setup +8.5 ps at SS, hold +10.1 ps at FF, no slew pin,
+`frozen`, `electrical`, equivalence, LVS and DRC among them), open only on
+`levels`, which waits for the partition. `make handoff-eco handoff-check-eco` passes.
 
 No clean `make signoff` of the current commit has been run.
 
