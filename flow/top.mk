@@ -115,6 +115,16 @@ TOP_SETUP_MARGIN ?= 15
 # the tree builder left the ring reset synchronizer's two flops 77 um from
 # their BUFx12, and sign-off read 90.2 ps at TT against 60 ps.
 TOP_CLOCK_SINK_SLEW ?= $(VRF_CLOCK_LEAF_SLEW)
+# Nets that the round buffers for slew with a lone strong buffer at the
+# driver take a repeater halfway where their farthest load lies over 120 um
+# away, as in the ECO's round: on top route 13 such a BUFx12f drove five
+# gates 174 um away, which read 317.1 ps after the second route and 320.1 ps
+# before its threshold swaps. Nets over 120 um long are buffered from 200 ps
+# on the extracted first route, since the second route took their edges up
+# to 1.46 times (flow/common/slew_extracted.tcl).
+TOP_SLEW_REPEAT ?= 120
+TOP_SLEW_LONG ?= 120
+TOP_SLEW_LONG_LIMIT ?= 200
 TOP_FINAL_VARIANT ?= final
 TOP_FINAL = $(TOP_WORK)/results/asap7/wcs_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(TOP_WORK)/$(kind)/asap7/wcs_top/$(TOP_FINAL_VARIANT))
@@ -127,9 +137,10 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
                  ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT) \
                  ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
                  ROUTE_REPAIR_CLOCK_SINK_SLEW=$(TOP_CLOCK_SINK_SLEW) ROUTE_REPAIR_CLOCK_SINK_REACH=10 \
-                 SKIP_BUFFER_REMOVAL=1
+                 SLEW_EXTRACTED_REPEAT=$(TOP_SLEW_REPEAT) SLEW_EXTRACTED_LONG=$(TOP_SLEW_LONG) \
+                 SLEW_EXTRACTED_LONG_LIMIT=$(TOP_SLEW_LONG_LIMIT) SKIP_BUFFER_REMOVAL=1
 
-$(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl
+$(TOP_FINAL)/5_1_grt.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl $(CURDIR)/flow/common/slew_extracted.tcl
 	mkdir -p $(TOP_FINAL_DIRS)
 	cp -rp $(TOP_WORK)/objects/asap7/wcs_top/base/. $(TOP_WORK)/objects/asap7/wcs_top/$(TOP_FINAL_VARIANT)/
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_FINAL)/5_0_first_route.odb

@@ -117,6 +117,54 @@ if {![info exists ::slew_hold_cells_only] || !$::slew_hold_cells_only} {
   puts "slew_extracted: $slew_pins pins over the limit on [dict size $slew_nets] nets, as extracted"
 }
 
+# Long nets near the limit
+# The second route changes a long net's wiring more than a short one's: on top
+# route 13, pins of nets whose farthest load lay over 150 um from the driver
+# read up to 1.46 times their first-route edge after the second route (a
+# repair buffer's input from 230 to 333 ps, against 320), those of shorter
+# nets up to 1.28 times, and the median pin 1.00. With SLEW_EXTRACTED_LONG
+# (um, driver to farthest load) and SLEW_EXTRACTED_LONG_LIMIT (ps), a net that
+# long with a pin over that lower limit, as extracted, is buffered too.
+if {[info exists ::env(SLEW_EXTRACTED_LONG)] && $::env(SLEW_EXTRACTED_LONG) ne ""
+    && (![info exists ::slew_hold_cells_only] || !$::slew_hold_cells_only)} {
+  set long_span [expr {$::env(SLEW_EXTRACTED_LONG) * $slew_dbu}]
+  set_max_transition $::env(SLEW_EXTRACTED_LONG_LIMIT) [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set long_report [sta::redirect_string_end]
+  set_max_transition 100000 [current_design]
+  set long_nets 0
+  foreach line [split $long_report "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      error "slew_extracted: unparsed line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || [dict exists $slew_nets [get_full_name $net]]} continue
+    set db_net [sta::sta_to_db_net $net]
+    set driver_point {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_point [slew_iterm_point $iterm]
+      }
+    }
+    if {$driver_point eq ""} continue
+    lassign $driver_point dx dy
+    set far 0
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [slew_iterm_point $iterm] x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$far <= $long_span} continue
+    dict set slew_nets [get_full_name $net] $net
+    incr long_nets
+  }
+  puts "slew_extracted: $long_nets more nets over $::env(SLEW_EXTRACTED_LONG) um with a pin over $::env(SLEW_EXTRACTED_LONG_LIMIT) ps"
+}
+
 # Hold cells with a long wire
 # The HB cells drive like an xp67 gate, and those whose loads lie more than
 # SLEW_EXTRACTED_HOLD_SPAN um apart (half-perimeter, driver included) are

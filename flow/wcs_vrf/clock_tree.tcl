@@ -25,7 +25,13 @@ set_wire_rc -clock -layer M4
 set leaf_size 24
 set leaf_span 32.0
 set tap_size 16
-set tap_span 60.0
+# Taps span at most 40 um. At 60 um the worst tap net (13 gate copies over
+# 46 um, 3.1 kohm and 21.4 fF extracted) gave two gate clock pins 99.4 ps at
+# SS on the frozen partition and 105.1 ps after the kit update's 10% more wire
+# capacitance, against the 100 ps limit; the next worst gate pin read 64.4 ps.
+# On that placement 40 um makes 82 taps from 72, still within the trunk's
+# depth of 7, and the widest tap spans 39 um.
+set tap_span 40.0
 set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
 # The trunk drives two buffer inputs a stage, so BUFx12f serves; with BUFx16f
 # the static IR drop in the middle of bank 3's channel came to 1.01% at a
