@@ -79,7 +79,8 @@ ECO_FINAL_ORFS = $(ECO_ORFS) FLOW_VARIANT=$(ECO_FINAL_VARIANT) SKIP_BUFFER_REMOV
                  SETUP_SLACK_MARGIN=10 ROUTE_REPAIR_SETUP_PERCENT=0.5 ROUTE_REPAIR_HOLD_PERCENT=0.5 \
                  ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_vrf.func.sdc SLEW_EXTRACTED_DRIVE_CELL=BUFx4f_ASAP7_75t_L \
-                 ROUTE_REPAIR_CLOCK_SINK_SLEW=$(VRF_CLOCK_LEAF_SLEW) ROUTE_REPAIR_CLOCK_SINK_REACH=10
+                 ROUTE_REPAIR_CLOCK_SINK_SLEW=$(VRF_CLOCK_LEAF_SLEW) ROUTE_REPAIR_CLOCK_SINK_REACH=10 \
+                 SLEW_EXTRACTED_REPEAT=$(VRF_SLEW_REPEAT)
 
 $(ECO_RESULTS)/5_1_grt.odb: $(ECO_FIRST)/6_final.gds $(CURDIR)/flow/common/route_repair.tcl
 	mkdir -p $(ECO_FINAL_DIRS)

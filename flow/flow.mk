@@ -106,15 +106,25 @@ VRF_CLOCK_LEAF_SLEW = 72
 # cover the 9 ps by which the west inputs read worse at FF after the second
 # route (treefinal7).
 VRF_HOLD_PAD_MARGIN = 12
+# A net that the slew step gives one buffer at its driver takes a repeater
+# halfway as well where its farthest load lies over 80 um away: on partition
+# route 5 a BUFx4f there drove four AO22 gates 140 um away, which read 367.5 ps
+# after the second route against 320 ps. Nets over 120 um long are buffered
+# from 200 ps, as at the top (flow/common/slew_extracted.tcl).
+VRF_SLEW_REPEAT = 80
+VRF_SLEW_LONG = 120
+VRF_SLEW_LONG_LIMIT = 200
 VRF_FINAL_ORFS = $(VRF_ORFS) NUM_CORES=$(VRF_ROUTE_THREADS) FLOW_VARIANT=$(VRF_FINAL_VARIANT) \
                  HOLD_SLACK_MARGIN=$(VRF_HOLD_MARGIN) DONT_USE_CELLS='$(VRF_ROUTE_DONT_USE)' SKIP_BUFFER_REMOVAL=1 \
                  SLEW_MARGIN=15 SETUP_SLACK_MARGIN=10 ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
                  ROUTE_REPAIR_HOLD_PERCENT=25 ROUTE_REPAIR_HOLD_CELLS='HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*' \
                  ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_vrf.func.sdc ROUTE_REPAIR_CLOCK_LEAF_SLEW=$(VRF_CLOCK_LEAF_SLEW) \
                  ROUTE_REPAIR_HOLD_PAD_MARGIN=$(VRF_HOLD_PAD_MARGIN) SLEW_EXTRACTED_HOLD_SPAN=40 \
-                 SLEW_EXTRACTED_DRIVE_CELL=BUFx4f_ASAP7_75t_L
+                 SLEW_EXTRACTED_DRIVE_CELL=BUFx4f_ASAP7_75t_L SLEW_EXTRACTED_REPEAT=$(VRF_SLEW_REPEAT) \
+                 SLEW_EXTRACTED_LONG=$(VRF_SLEW_LONG) SLEW_EXTRACTED_LONG_LIMIT=$(VRF_SLEW_LONG_LIMIT)
 
-$(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl
+$(VRF_FINAL)/5_1_grt.odb: $(VRF_RESULTS)/$(VRF_VARIANT)/5_route.odb $(CURDIR)/flow/common/route_repair.tcl \
+                          $(CURDIR)/flow/common/slew_extracted.tcl
 	mkdir -p $(VRF_FINAL_DIRS)
 	cp -rp $(VRF_WORK)/objects/asap7/wcs_vrf/$(VRF_VARIANT)/. $(VRF_WORK)/objects/asap7/wcs_vrf/$(VRF_FINAL_VARIANT)/
 	cp $(VRF_RESULTS)/$(VRF_VARIANT)/5_2_route.odb $(VRF_FINAL)/5_0_first_route.odb
