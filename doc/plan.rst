@@ -362,7 +362,8 @@ clock pin sits behind the same stages:
      - a binary tree of BUFx4f to BUFx12f, seven levels
      - each buffer on the line between its two children
    * - taps
-     - 69 BUFx16f, each driving up to 16 leaf drivers within 60 um
+     - 84 BUFx16f (partition route 5), each driving up to 16 leaf drivers
+       within 40 um
      - in the middle of their leaf drivers
    * - leaf drivers
      - ICGx4 clock gates and BUFx4f buffers, each driving up to 24
@@ -478,7 +479,15 @@ with many loads and long wires from weak drivers. So before the repair the
 nets over the limit on the extracted values get buffers: loads split into
 groups of at most 16 and 50 um of half-perimeter with a BUFx4f each, a lone
 driver's wire taken over by a buffer beside it (BUFx4f in the partition,
-BUFx12f at the top, where the runs over the partitions start). Hold cells
+BUFx12f at the top, where the runs over the partitions start), with a
+repeater halfway where the farthest load lies over 80 um away in the
+partition and 120 um at the top. The second route lays a long net anew more
+than a short one: on top route 13 pins of nets over 120 um read up to 1.46
+times their first-route edge after it (230 to 333 ps on one), those of
+shorter nets up to 1.28 times, the median pin 1.00; and on partition route 5,
+before the repeater,
+a BUFx4f beside its driver still gave 367.5 ps at loads 140 um away. So nets
+over 120 um long with a pin over 200 ps are buffered as well. Hold cells
 whose loads lie over 40 um away are buffered before and after the hold
 repair, since the hold repair places its cells at the driver. What hold the
 repair leaves on input paths is padded at the endpoints, to 12 ps in the

@@ -586,3 +586,12 @@ router's total. Each run has a short record in this folder.
      - pass
      - 211,191 (with fill)
      - ``wcs_top-eco-6.rst``
+   * - wcs_vrf route 5: ``scan_en`` port buffer and 40 um taps (commit ba45b8c), repair round again with long-net buffering (commit 7dc1534)
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +9.2 (sign-off)
+     - 0
+     - +2.1 at FF (sign-off)
+     - 0
+     - pass (62 of 308 windows)
+     - 4,714.55 (sign-off cell area)
+     - ``wcs_vrf-route-5.rst``

@@ -38,18 +38,18 @@ wcs_vrf,bench_read_latency,5
 wcs_vrf,bench_swap_cycles,141
 wcs_vrf,bench_swap_cycles_one_bank,138
 wcs_vrf,bench_swap_cycles_two_in_10,171
-wcs_vrf,cell_area_um2,4851.31
+wcs_vrf,cell_area_um2,4714.55
 wcs_vrf,core_area_um2,29012.7
 wcs_vrf,die_area_um2,30041.4
 wcs_vrf,excepted_endpoints,0
 wcs_vrf,exceptions,2
-wcs_vrf,hold_slack_ns,0.001172
+wcs_vrf,hold_slack_ns,0.002072
 wcs_vrf,period_ns,0.909
-wcs_vrf,power_mw,61.8981
-wcs_vrf,setup_slack_ns,0.012658
+wcs_vrf,power_mw,62.1234
+wcs_vrf,setup_slack_ns,0.009219
 wcs_vrf,synth_cells,19562
-wcs_vrf,timed_endpoints,36196
-wcs_vrf,wire_length_um,502381
+wcs_vrf,timed_endpoints,36337
+wcs_vrf,wire_length_um,509258
 wcs_vrf-eco,bench_read_latency,5
 wcs_vrf-eco,bench_swap_cycles,141
 wcs_vrf-eco,bench_swap_cycles_one_bank,138

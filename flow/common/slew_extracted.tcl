@@ -119,7 +119,7 @@ if {![info exists ::slew_hold_cells_only] || !$::slew_hold_cells_only} {
 
 # Long nets near the limit
 # The second route changes a long net's wiring more than a short one's: on top
-# route 13, pins of nets whose farthest load lay over 150 um from the driver
+# route 13, pins of nets whose farthest load lay over 120 um from the driver
 # read up to 1.46 times their first-route edge after the second route (a
 # repair buffer's input from 230 to 333 ps, against 320), those of shorter
 # nets up to 1.28 times, and the median pin 1.00. With SLEW_EXTRACTED_LONG

@@ -12,9 +12,8 @@ in each partition, 44,872 of the top's own).
 
 ![Routed partition wcs_vrf](doc/wcs_vrf_routed.png)
 
-The routed partition of releases 1.0 and 1.1 (its final netlist is byte for byte the
-trial variant `treefinal12`, which `make picture-vrf-routed
-VRF_FINAL_VARIANT=treefinal12` drew): eight register bank macros in one row
+The routed partition of partition route 5 (`make picture-vrf-routed`,
+`runs/wcs_vrf-route-5.rst`): eight register bank macros in one row
 as four pairs whose pins face the shared channels, request decode on the
 west, operand registers on the east, the swap buses from the north face on
 M5 and M6. The routed top of top route 13, the current top
@@ -31,8 +30,12 @@ not signed off.** Commits d816b59 and e336886 mend two faults of the
 context table (plan, RTL freeze): a context given a new home by MAP_ENTRY
 filled with its quarters rotated, and a MAP_ENTRY write resting on an old
 shadow read could overwrite a wave that a drain had saved after the read.
-The partition's RTL and layout are unchanged (its routed database is the
-release's). The shift constraints of both levels hold the scan flops' SE
+The partition's RTL is unchanged; it was laid out again as partition
+route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534), with its
+`scan_en` port buffer and a clock tree whose taps span at most 40 um, and
+its whole sign-off reads **SIGNOFF PASS** (28 checks pass: setup +9.2 ps,
+hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, DRC and LVS among
+them). The shift constraints of both levels hold the scan flops' SE
 pins rather than the `scan_en` port, so that plain OpenSTA (the hand-off
 SDC, the CI placement check, flat timing and the clock report) times the
 registers behind the clock gates, and the CI check fails on any
@@ -50,7 +53,8 @@ west write-back inputs, so the frozen top now ends with threshold swaps on
 its second route (`flow/common/route_vt.tcl`) that fix setup and slew and
 slow the paths into partition pins to 12 ps of hold.
 
-The current top is top route 13 (`runs/wcs_top-route-13.rst`), laid out
+The top was last laid out as top route 13 (`runs/wcs_top-route-13.rst`),
+on the partition and views of release 1.2, laid out
 from synthesis with both changes, and ending with threshold swaps that keep
 setup margin for the kit-update ECO on the paths into the store SRAMs and
 the swap controller's registers (commit ec68e9b; the second route itself
@@ -61,18 +65,18 @@ from their leaf buffer and read 90.2 ps at TT against 60 ps, and `levels`,
 because the partition's sign-off is OPEN; one pin misses the slew limit
 (`place27969/A`, 333.2 ps against 320 ps, open). Each stands in
 `signoff/pending`. Commit 01beb2b moves such registers to their leaf driver
-in the top's repair rounds, and commit a29073a gives the partition's
-`scan_en` its port buffer; neither has been laid out in the frozen design
-yet. Every own check of the frozen top passes (flat timing: setup +12.7 ps,
-hold +3.2 ps at FF).
+in the top's repair rounds, and commits ba45b8c and 7dc1534 buffer long nets
+near the slew limit there. Every own check of route 13 passed (flat timing:
+setup +12.7 ps, hold +3.2 ps at FF). Route 13 no longer stands on the
+current partition: the top is being laid out again from synthesis on
+partition route 5's views, and no top figure of this commit comes from
+that layout.
 
-The partition's sign-off, run again on 2026-12-29 after the top's RTL
-change, reads SIGNOFF OPEN (28 checks pass), and the partition ECO's
-SIGNOFF OPEN (29 pass; setup +4.2 ps, hold +2.5 ps at FF): both for
-`electrical`, because the live port shows `scan_en` driving 8 SE pins
-without a port buffer. On the partition's ECO
-two clock gate pins read 105.1 ps at SS against 100 ps. These misses stand
-in `signoff/pending`.
+On partition route 5 every own check of the partition that reads only its
+own layout passes: clock report (worst tree pin 68.5 ps at SS, where
+release 1.2's partition read 99.4 ps), targets (SLVT 5.9%), scan inputs and
+scan shift (8 chains). The partition's ECO of route 5 is run with the flow
+of this commit; its figures are not in this commit.
 
 The kit-update ECO of route 13 (`runs/wcs_top-eco-6.rst`, `make eco-top`
 at 8 threads) replaced 556 banned cells and changed 4.30% of the top's
@@ -127,7 +131,7 @@ The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
-Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. "top route 13" is the current frozen top, with its ECO margin swaps (`runs/wcs_top-route-13.rst`, flow of commit ec68e9b), and "top ECO 6" its kit-update ECO (`runs/wcs_top-eco-6.rst`, flow of commit 01beb2b); both rest on the partition and partition ECO of release 1.2. Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
+Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. "top route 13" is the current frozen top, with its ECO margin swaps (`runs/wcs_top-route-13.rst`, flow of commit ec68e9b), and "top ECO 6" its kit-update ECO (`runs/wcs_top-eco-6.rst`, flow of commit 01beb2b); both rest on the partition and partition ECO of release 1.2. "partition route 5" is the current partition (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534), signed off on 2026-12-30. Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -138,22 +142,22 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 | line and branch coverage, wcs_top | 90% | 100% (605 lines), 100% (204 branches) | sign-off `coverage`, release run |
 | mutants caught, wcs_vrf | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants`, release run |
 | line and branch coverage, wcs_vrf | 90% | 100% (214 lines), 100% (74 branches) | sign-off `coverage`, release run |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass; DRC, LVS, equivalence, bench, mutants, coverage among them) | release run |
-| partition setup, SS, extracted, sign-off | 0 | +12.7 ps | release run |
-| partition hold, every corner, sign-off | 0 | +1.2 ps at FF, +7.1 ps at TT, +10.3 ps at SS | release run |
-| partition port registers within 5% of the mean clock arrival | 45.45 ps | 32.5 ps at SS (none of 3,410 over; route 4: 95.8 ps) | release run |
-| partition register clock pin slew at TT | 60 ps | 56.5 ps (none of 7,384 over) | release run |
-| partition register clock skew at SS | 60 ps (tree target) | 58.8 ps across each partition's registers in flat timing; 63.4 ps in the own clock report, which applies the late derate (route 4: 272.8 ps) | `make flat-timing`, `make clock-report-vrf`, release run |
-| partition pins over the slew limit, every corner | none | none (worst 313.5 ps at SS) | release run |
-| partition clock insertion at SS (mean register) | about 250 ps (tree target) | 380.8 ps with the late derate in the own clock report; 354.2 ps mean port register at sign-off; 233.3 ps at FF | `make clock-report-vrf`, release run |
-| partition static IR drop | 1.0% | 0.89% (worst rail) | release run |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass; DRC, LVS, equivalence, bench, mutants, coverage, `port_buffers` among them); release run: SIGNOFF PASS | partition route 5 |
+| partition setup, SS, extracted, sign-off | 0 | +9.2 ps (`sw_out_data[178]` output); release run: +12.7 ps | partition route 5 |
+| partition hold, every corner, sign-off | 0 | +2.1 ps at FF, +7.2 ps at TT, +10.6 ps at SS; release run: +1.2 ps at FF | partition route 5 |
+| partition port registers within 5% of the mean clock arrival | 45.45 ps | 40.6 ps at SS (none of 3,410 over); release run: 32.5 ps | partition route 5 |
+| partition register clock pin slew at TT | 60 ps | 54.8 ps (none of 7,384 over); release run: 56.5 ps | partition route 5 |
+| partition register clock skew at SS | 60 ps (tree target) | 58.8 ps across each partition's registers in flat timing (release run); 70.5 ps in the own clock report, which applies the late derate (partition route 5; release run: 63.4 ps) | `make flat-timing`, `make clock-report-vrf` |
+| partition pins over the slew limit, every corner | none | none (worst 310.6 ps at SS) | partition route 5 |
+| partition clock insertion at SS (mean register) | about 250 ps (tree target) | 363.3 ps with the late derate in the own clock report; 337.4 ps mean port register at sign-off; 220.8 ps at FF; release run: 380.8 ps | `make clock-report-vrf`, partition route 5 |
+| partition static IR drop | 1.0% | 0.82% (worst rail, VSS); release run: 0.89% | partition route 5 |
 | macro input hold at FF (review finding DR-9) | 0 | +4.1 ps worst of 1,104 | `runs/first-pass.rst` |
-| partition instances | about 27,000 | 27,333 logic cells and 8 macros routed, with 60,494 fill, decap and tap cells (route 4: 37,302 without fill) | `make check-targets-vrf`, release run |
-| partition utilization | 52% | 52.5% at the floorplan, 55.9% routed (cells, taps and macros) | `make check-targets-vrf`, release run |
+| partition instances | about 27,000 | 26,799 logic cells and 8 macros routed, with 60,907 fill, decap and tap cells; release run: 27,333 | `make check-targets-vrf`, partition route 5 |
+| partition utilization | 52% | 52.5% at the floorplan, 55.4% routed (cells, taps and macros); release run: 55.9% | `make check-targets-vrf`, partition route 5 |
 | partition outline | 2.5:1 | 274.05 x 109.62 um (2.500:1) | `make check-targets-vrf`, release run |
-| SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, release run |
-| scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, release run |
-| clock-path slew in the SDC, every tree pin | 100 ps | partition 99.4 ps at SS and 92.4 ps at FF (a clock gate copy), none over; partition ECO 105.1 ps at SS, two pins over (listed in `signoff/pending`) | `make clock-report-vrf`, `make clock-report-vrf-eco`, commit of this row |
+| SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, partition route 5 |
+| scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, partition route 5 |
+| clock-path slew in the SDC, every tree pin | 100 ps | partition 68.5 ps at SS and 49.4 ps at FF (a register clock pin), none over, in both modes; release 1.2's partition read 99.4 ps and its ECO 105.1 ps at SS (two clock gate pins over, listed in `signoff/pending`) | `make clock-report-vrf`, partition route 5; `make clock-report-vrf-eco`, release 1.2's partition |
 | top setup, SS, extracted, sign-off | 0 | +24.4 ps (`wb_data[228]` into `u_vrf0`); clean run 5: +7.5 ps; clean run 4: +1.1 ps; release run: -34.4 ps | top route 13 |
 | top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.3 ps at FF); clean run 5: +9.1 ps at FF | top route 13 |
 | top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
@@ -169,7 +173,7 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 | top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, release run |
 | SLVT share, top | at most 35% | 9.8% of the top's logic cells | `make check-targets-top`, top route 13 |
 | scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, release run |
-| scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8, top 37 of 37 | `make scan-inputs-vrf`, `make scan-inputs-top`, release run |
+| scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8 (partition route 5), top 37 of 37 (release run) | `make scan-inputs-vrf`, `make scan-inputs-top` |
 | clock-path slew in the SDC, top | 100 ps | passes at every mode and corner (core tree 85.7 ps at worst, ring tree 95.3 ps at the reset synchronizer); release run: 81.1 and 69.8 ps | `make clock-report-top`, top route 13 |
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
@@ -186,13 +190,15 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 - The repair round on the routed database estimates every net by placement,
   and on that estimate it passes nets that the extraction shows over the
   slew limit. It now buffers those nets on the extracted values before the
-  repair, and hold cells on long wires before and after its hold repair, but
-  a net that passes on the first route can still miss after the second one.
+  repair, hold cells on long wires before and after its hold repair, and
+  nets over 120 um with a pin over 200 ps (the second route took such nets'
+  edges up to 1.46 times their first-route value on top route 13), but a
+  net that passes on the first route can still miss after the second one.
   Each level's repair runs once, in a session of its own, followed by a fresh
   detailed route of every net.
-- The partition's tree misses its insertion target: 380.8 ps at SS with the
-  late derate (354.2 ps mean port register at sign-off) against about
-  250 ps.
+- The partition's tree misses its insertion target: 363.3 ps at SS with the
+  late derate (337.4 ps mean port register at sign-off) against about
+  250 ps (partition route 5).
 - The top's drain data from the outer partitions into the store is its
   tightest path: +7.5 ps at sign-off in clean run 5 (+2.7 ps in flat timing
   of the same databases on top route 11), with the round's 15 ps setup
