@@ -595,3 +595,12 @@ router's total. Each run has a short record in this folder.
      - pass (62 of 308 windows)
      - 4,714.55 (sign-off cell area)
      - ``wcs_vrf-route-5.rst``
+   * - wcs_vrf ECO 4: kit-update ECO of partition route 5, flow of 7dc1534
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +19.0 (sign-off)
+     - 0
+     - +3.5 at FF (sign-off)
+     - 0
+     - pass
+     - 4,728.56 (sign-off cell area)
+     - ``wcs_vrf-eco-4.rst``

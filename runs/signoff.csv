@@ -54,19 +54,19 @@ wcs_vrf-eco,bench_read_latency,5
 wcs_vrf-eco,bench_swap_cycles,141
 wcs_vrf-eco,bench_swap_cycles_one_bank,138
 wcs_vrf-eco,bench_swap_cycles_two_in_10,171
-wcs_vrf-eco,cell_area_um2,4869.11
+wcs_vrf-eco,cell_area_um2,4728.56
 wcs_vrf-eco,core_area_um2,29012.7
 wcs_vrf-eco,die_area_um2,30041.4
-wcs_vrf-eco,eco_changed_pct,1.29667
+wcs_vrf-eco,eco_changed_pct,1.16072
 wcs_vrf-eco,excepted_endpoints,0
 wcs_vrf-eco,exceptions,2
-wcs_vrf-eco,hold_slack_ns,0.002535
+wcs_vrf-eco,hold_slack_ns,0.003512
 wcs_vrf-eco,period_ns,0.909
-wcs_vrf-eco,power_mw,62.5009
-wcs_vrf-eco,setup_slack_ns,0.004183
+wcs_vrf-eco,power_mw,62.7389
+wcs_vrf-eco,setup_slack_ns,0.018984
 wcs_vrf-eco,synth_cells,19562
-wcs_vrf-eco,timed_endpoints,36196
-wcs_vrf-eco,wire_length_um,500931
+wcs_vrf-eco,timed_endpoints,36337
+wcs_vrf-eco,wire_length_um,508095
 wcs_vrf_tf12,bench_read_latency,5
 wcs_vrf_tf12,bench_swap_cycles,141
 wcs_vrf_tf12,bench_swap_cycles_one_bank,138

@@ -75,8 +75,11 @@ that layout.
 On partition route 5 every own check of the partition that reads only its
 own layout passes: clock report (worst tree pin 68.5 ps at SS, where
 release 1.2's partition read 99.4 ps), targets (SLVT 5.9%), scan inputs and
-scan shift (8 chains). The partition's ECO of route 5 is run with the flow
-of this commit; its figures are not in this commit.
+scan shift (8 chains). Its kit-update ECO (`runs/wcs_vrf-eco-4.rst`)
+changes 1.16% of the instances and reads **SIGNOFF PASS** (29 checks pass:
+setup +19.0 ps, hold +3.5 ps at FF, no slew pin, frozen items, DRC and LVS
+among them); its clock report passes (73.0 ps at worst, where release 1.2's
+partition ECO read 105.1 ps).
 
 The kit-update ECO of route 13 (`runs/wcs_top-eco-6.rst`, `make eco-top`
 at 8 threads) replaced 556 banned cells and changed 4.30% of the top's
@@ -131,7 +134,7 @@ The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
 reason in the plan's RTL freeze section) packs the context table's arrays
 for the register comparison with the RTL.
 
-Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. "top route 13" is the current frozen top, with its ECO margin swaps (`runs/wcs_top-route-13.rst`, flow of commit ec68e9b), and "top ECO 6" its kit-update ECO (`runs/wcs_top-eco-6.rst`, flow of commit 01beb2b); both rest on the partition and partition ECO of release 1.2. "partition route 5" is the current partition (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534), signed off on 2026-12-30. Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
+Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. "top route 13" is the current frozen top, with its ECO margin swaps (`runs/wcs_top-route-13.rst`, flow of commit ec68e9b), and "top ECO 6" its kit-update ECO (`runs/wcs_top-eco-6.rst`, flow of commit 01beb2b); both rest on the partition and partition ECO of release 1.2. "partition route 5" is the current partition (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534), signed off on 2026-12-30, and "partition ECO 4" its kit-update ECO (`runs/wcs_vrf-eco-4.rst`). Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -157,7 +160,7 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 | partition outline | 2.5:1 | 274.05 x 109.62 um (2.500:1) | `make check-targets-vrf`, release run |
 | SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, partition route 5 |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, partition route 5 |
-| clock-path slew in the SDC, every tree pin | 100 ps | partition 68.5 ps at SS and 49.4 ps at FF (a register clock pin), none over, in both modes; release 1.2's partition read 99.4 ps and its ECO 105.1 ps at SS (two clock gate pins over, listed in `signoff/pending`) | `make clock-report-vrf`, partition route 5; `make clock-report-vrf-eco`, release 1.2's partition |
+| clock-path slew in the SDC, every tree pin | 100 ps | partition 68.5 ps at SS and 49.4 ps at FF (a register clock pin), none over, in both modes; partition ECO 73.0 ps at SS, none over; release 1.2's partition read 99.4 ps and its ECO 105.1 ps at SS | `make clock-report-vrf`, `make clock-report-vrf-eco`, partition route 5 and ECO 4 |
 | top setup, SS, extracted, sign-off | 0 | +24.4 ps (`wb_data[228]` into `u_vrf0`); clean run 5: +7.5 ps; clean run 4: +1.1 ps; release run: -34.4 ps | top route 13 |
 | top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.3 ps at FF); clean run 5: +9.1 ps at FF | top route 13 |
 | top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
@@ -177,9 +180,9 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 | clock-path slew in the SDC, top | 100 ps | passes at every mode and corner (core tree 85.7 ps at worst, ring tree 95.3 ps at the reset synchronizer); release run: 81.1 and 69.8 ps | `make clock-report-top`, top route 13 |
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
-| partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.30% (355 changed: 262 added, 63 removed, 29 resized, 1 moved, the repair round on the routed ECO included); release run: 0.95% | `make eco-check`, clean run 5 |
+| partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.16% (312 changed: 231 added, 64 removed, 16 resized, 1 moved, the repair round on the routed ECO included); clean run 5: 1.30% | `make eco-check`, partition ECO 4 |
 | top ECO: no banned cell left, changed instances | none, at most 5% | none left (556 replaced), 4.30% (1,549 changed: 950 added, 556 removed, 41 resized, 2 moved), no macro, partition or port moved; clean run 6: 4.88% | `make eco-top-check`, top ECO 6 |
-| partition ECO timing with the updated rules, sign-off | 0 | setup +4.2 ps, hold +2.5 ps at FF, no slew pin (worst 309.3 ps), TT clock pins 46.6 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 4: setup -7.4 ps, 5 slew pins | clean run 5 |
+| partition ECO timing with the updated rules, sign-off | 0 | setup +19.0 ps, hold +3.5 ps at FF, no slew pin (worst 309.7 ps), TT clock pins 58.4 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 5: setup +4.2 ps | partition ECO 4 |
 | top ECO timing with the updated rules, sign-off | 0 | setup +8.5 ps (the swap controller's command decode into the context table), hold +10.1 ps at FF, no slew pin; clean run 6: +3.2 ps; clean run 5: -29.4 ps | top ECO 6 |
 | flat timing of the ECO, slow `func` / fast `func` | 0 | setup +3.3 ps / hold +2.5 ps, DR-10 -44.5..+20.6 ps at SS; clean run 6: -1.1 / +2.5 ps; clean run 5: -35.7 / +2.5 ps | `make flat-timing-eco`, top ECO 6 |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
