@@ -69,8 +69,10 @@ in the top's repair rounds, and commits ba45b8c and 7dc1534 buffer long nets
 near the slew limit there. Every own check of route 13 passed (flat timing:
 setup +12.7 ps, hold +3.2 ps at FF). Route 13 no longer stands on the
 current partition: the top is being laid out again from synthesis on
-partition route 5's views, and no top figure of this commit comes from
-that layout.
+partition route 5's views. That layout, top route 14
+(`runs/wcs_top-route-14.rst`), reached its GDS with no slew pin and setup
++28.86 ps in the flow's own report; it has not been signed off, and no
+other top figure here comes from it.
 
 On partition route 5 every own check of the partition that reads only its
 own layout passes: clock report (worst tree pin 68.5 ps at SS, where
