@@ -16,7 +16,7 @@ The routed partition of partition route 5 (`make picture-vrf-routed`,
 `runs/wcs_vrf-route-5.rst`): eight register bank macros in one row
 as four pairs whose pins face the shared channels, request decode on the
 west, operand registers on the east, the swap buses from the north face on
-M5 and M6. The routed top of top route 13, the current top
+M5 and M6. The routed top of top route 13, on release 1.2's partition
 (`make picture-top-routed`), is `doc/wcs_top_routed.png`: the
 four partitions as abstracts
 with the swap buses crossing them on M7, the store and swap logic in the
@@ -25,88 +25,55 @@ middle region. The placed pictures of the first pass are
 
 ## Status
 
-**The top's RTL has changed since release 1.2, and the current design is
-not signed off.** Commits d816b59 and e336886 mend two faults of the
-context table (plan, RTL freeze): a context given a new home by MAP_ENTRY
-filled with its quarters rotated, and a MAP_ENTRY write resting on an old
-shadow read could overwrite a wave that a drain had saved after the read.
-The partition's RTL is unchanged; it was laid out again as partition
-route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534), with its
-`scan_en` port buffer and a clock tree whose taps span at most 40 um, and
-its whole sign-off reads **SIGNOFF PASS** (28 checks pass: setup +9.2 ps,
-hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, DRC and LVS among
-them). The shift constraints of both levels hold the scan flops' SE
-pins rather than the `scan_en` port, so that plain OpenSTA (the hand-off
-SDC, the CI placement check, flat timing and the clock report) times the
-registers behind the clock gates, and the CI check fails on any
-unconstrained endpoint (`runs/shift-gated-registers.rst`). The clock report
-also runs on both ECO databases.
+**The current commit is not signed off as a whole design. The last design
+that signs off is release 1.2, commit a156e12, and it still carries the
+three faults below.** Since release 1.2 the RTL and constraints mend them:
 
-The top of the mended RTL was laid out once, as top route 12
-(`runs/wcs_top-route-12.rst`), and its whole sign-off read SIGNOFF FAIL (27 checks pass; setup +8.9 ps,
-hold +4.5 ps at FF, DRC and LVS pass).
-Its register comparison with the RTL (`rtl`) failed on the swap store,
-whose unpacked register arrays synthesis had named after pairs of elements.
-Commit 731cf3a packs them, and on that synthesis `rtl` passes on the
-placed netlist. On route 12 flat timing also missed hold at FF by 3.7 ps on
-west write-back inputs, so the frozen top now ends with threshold swaps on
-its second route (`flow/common/route_vt.tcl`) that fix setup and slew and
-slow the paths into partition pins to 12 ps of hold.
+- A context given a new home by a MAP_ENTRY write was filled with its
+  quarters rotated. The context table now keeps each context's layout and
+  the fill engine reads each row in the phase of its bank (commit d816b59;
+  bench test `rehome`).
+- A MAP_ENTRY write resting on a shadow read from before a drain could
+  overwrite the wave that the drain had saved. A context now refuses
+  MAP_ENTRY writes while a swap holds it and for 4,095 cycles after its
+  drain or fill ends, and sets ERRORS bit 2 (commits d816b59 and e336886;
+  bench test `map_race`; the interface states the window).
+- The shift constraints of both levels held `scan_en` at 1 on the port, so
+  plain OpenSTA passed no clock through the clock gates and left the
+  registers behind them untimed in `shift`. They now hold the scan flops'
+  SE pins, and the CI check fails on any unconstrained endpoint (commit
+  db356a5, `runs/shift-gated-registers.rst`).
 
-The top was last laid out as top route 13 (`runs/wcs_top-route-13.rst`),
-on the partition and views of release 1.2, laid out
-from synthesis with both changes, and ending with threshold swaps that keep
-setup margin for the kit-update ECO on the paths into the store SRAMs and
-the swap controller's registers (commit ec68e9b; the second route itself
-was not run again). Its whole sign-off reads **SIGNOFF FAIL** (26 checks
-pass): setup +24.4 ps at SS, hold +9.3 ps at FF, `rtl`, LVS and DRC pass.
-It fails `clocks`, because the ring reset synchronizer's two flops sit 77 um
-from their leaf buffer and read 90.2 ps at TT against 60 ps, and `levels`,
-because the partition's sign-off is OPEN; one pin misses the slew limit
-(`place27969/A`, 333.2 ps against 320 ps, open). Each stands in
-`signoff/pending`. Commit 01beb2b moves such registers to their leaf driver
-in the top's repair rounds, and commits ba45b8c and 7dc1534 buffer long nets
-near the slew limit there. Every own check of route 13 passed (flat timing:
-setup +12.7 ps, hold +3.2 ps at FF). Route 13 no longer stands on the
-current partition: the top is being laid out again from synthesis on
-partition route 5's views. That layout, top route 14
-(`runs/wcs_top-route-14.rst`), reached its GDS with no slew pin and setup
-+28.86 ps in the flow's own report; it has not been signed off, and no
-other top figure here comes from it.
+The swap store's register arrays are packed so that sign-off's `rtl`
+compares them with the netlist (commits 731cf3a and eb4e7ad; plan, RTL
+freeze). The partition's RTL is that of release 1.2.
 
-On partition route 5 every own check of the partition that reads only its
-own layout passes: clock report (worst tree pin 68.5 ps at SS, where
-release 1.2's partition read 99.4 ps), targets (SLVT 5.9%), scan inputs and
-scan shift (8 chains). Its kit-update ECO (`runs/wcs_vrf-eco-4.rst`)
-changes 1.16% of the instances and reads **SIGNOFF PASS** (29 checks pass:
-setup +19.0 ps, hold +3.5 ps at FF, no slew pin, frozen items, DRC and LVS
-among them); its clock report passes (73.0 ps at worst, where release 1.2's
-partition ECO read 105.1 ps).
+| configuration | layout of the current commit | state |
+|---|---|---|
+| `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them); its own checks pass. Built twice on 2026-12-30 with the same figures at every stage and in sign-off |
+| `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes (73.0 ps at worst) and so does `make eco-check` |
+| `wcs_top` | top route 14 (`runs/wcs_top-route-14.rst`) on partition route 5's views | reached its GDS once (flow report: setup +28.86 ps, hold +2.80 ps at FF, no slew pin); **not signed off**, and none of the top's own checks (flat timing in `func` and `shift`, clock report, targets, scan) has run on it |
+| `wcs_top-eco` | none: the top's kit-update ECO has not run on top route 14 | **not run**; nor its sign-off, own checks or hand-off |
 
-The kit-update ECO of route 13 (`runs/wcs_top-eco-6.rst`, `make eco-top`
-at 8 threads) replaced 556 banned cells and changed 4.30% of the top's
-instances (1,549; limit 5%), with setup +8.5 ps and hold +10.1 ps in the
-flow's own report and no pin over the slew limit. Its flat timing passes
-(setup +3.3 ps at SS, hold +2.5 ps at FF), as do its clock report (94.2 ps
-at worst, none over 100 ps) and the change count. Its whole sign-off
-(`signoff run signoff/wcs_top_eco.toml --record`) reads **SIGNOFF OPEN**
-(29 checks pass: setup +8.5 ps at SS, hold +10.1 ps at FF, no slew pin,
-`frozen`, `electrical`, equivalence, LVS and DRC among them), open only on
-`levels`, which waits for the partition. `make handoff-eco handoff-check-eco` passes.
+No hand-off folder of the current commit has been built, and no clean
+`make signoff` of it has run (it takes over ten hours, see the open items).
 
-No clean `make signoff` of the current commit has been run.
-
-The figures below are release 1.2's, of the RTL before the mend, except
-where a row names a later run.
+The top was laid out on the mended RTL twice before, on release 1.2's
+partition: top route 12 (`runs/wcs_top-route-12.rst`, SIGNOFF FAIL on
+`rtl`, before the store's arrays were packed) and top route 13
+(`runs/wcs_top-route-13.rst`, SIGNOFF FAIL on `clocks` and `levels`), with
+its ECO, top ECO 6 (`runs/wcs_top-eco-6.rst`, SIGNOFF OPEN on `levels`).
+They rest on a partition that is no longer current, and no figure below
+comes from them.
 
 **Release 1.2 is commit a156e12** (`doc/release.rst`, `runs/clean-pass-6.rst`):
 clean run 6, one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
 that commit, started at 16:59 on 2026-12-27 and ended 282 minutes later.
 **All four configurations read SIGNOFF PASS**, the kit-update ECO of both
 levels included. Every own check passes except flat timing of the ECO,
-which misses setup by 1.1 ps and stands open under its row in
-`signoff/pending`, so the ECO version is not fully closed: the design is
-signed off only when those scripts pass as well.
+which misses setup by 1.1 ps, so the ECO version of release 1.2 is not fully
+closed. Its shift timing did not check the registers behind the clock gates
+(the third fault above).
 
 | configuration | verdict | open or failed |
 |---|---|---|
@@ -114,29 +81,26 @@ signed off only when those scripts pass as well.
 | `wcs_top` | **SIGNOFF PASS** (29 checks pass) | none: setup +7.5 ps, hold +9.1 ps at FF, no slew pin, DRC, LVS and `levels` pass |
 | `wcs_vrf-eco` | **SIGNOFF PASS** (29 checks pass) | none: setup +4.2 ps, hold +2.5 ps at FF, no slew pin, TT clock pins 46.6 ps, frozen items, DRC and LVS pass; 1.30% changed |
 | `wcs_top-eco` | **SIGNOFF PASS** (30 checks pass) | none: setup +3.2 ps, hold +7.0 ps at FF, no slew pin, frozen items (with the store macros' own clock buffers excepted), DRC, LVS, equivalence and `levels` pass; 4.88% changed |
-| own checks | all pass but one | `flat-timing` passes (setup +2.7 ps, hold +1.6 ps at worst, DR-10 -38.1..+19.7 ps at SS); `flat-timing-eco` open under its row: setup -1.1 ps on `u_vrf3` bit 194 into store bank 3, hold +2.5 ps at FF, DR-10 -38.7..+19.1 ps at SS |
+| own checks | all pass but one | `flat-timing` passes (setup +2.7 ps, hold +1.6 ps at worst, DR-10 -38.1..+19.7 ps at SS); `flat-timing-eco` missed setup by 1.1 ps on `u_vrf3` bit 194 into store bank 3, hold +2.5 ps at FF, DR-10 -38.7..+19.1 ps at SS |
 
-The frozen design of both levels and the partition's ECO came out byte for
-byte as in release 1.1 (commit dacc672, clean run 5,
-`runs/clean-pass-5.rst`), which had left the top's ECO open on setup
-(-29.4 ps) and two slew pins. Release 1.2 adds two steps to the top's ECO:
-its round buffers the drivers of long first nets (commit b597c1e,
-`runs/wcs_top-eco-4.rst`), and a last step on the finished route
-(`flow/common/route_vt.tcl`, commit 4ea30d2, `runs/wcs_top-eco-5.rst`)
-swaps cells to another threshold voltage of the same footprint, so that no
-wire changes: five data cells to SLVT, and the clock buffers of the two
-store macros of bank 3 from LVT to RVT, which moves their capture edge
-8.3 ps later at SS (useful skew; the ECO's `[frozen]` table allows these
-buffers, `clk_sram_*`, and holds the rest of the clock tree). The top ECO
-of the clean run is byte for byte that of the trial ECO 5. Release 1.0
-(commit cf6386c, `runs/clean-pass-3.rst`) had signed off the partition
-alone.
+Release 1.2's top ECO ends with threshold swaps on the finished route
+(`flow/common/route_vt.tcl`, `runs/wcs_top-eco-5.rst`): five data cells to
+SLVT, and the clock buffers of the two store macros of bank 3 from LVT to
+RVT, which moves their capture edge 8.3 ps later at SS (useful skew; the
+ECO's `[frozen]` table allows these buffers, `clk_sram_*`, and holds the
+rest of the clock tree). Release 1.1 (commit dacc672, clean run 5,
+`runs/clean-pass-5.rst`) had left the top's ECO open; release 1.0 (commit
+cf6386c, `runs/clean-pass-3.rst`) had signed off the partition alone.
 
-The RTL was frozen at commit 54c1c00; one change since (commit 8885efd,
-reason in the plan's RTL freeze section) packs the context table's arrays
-for the register comparison with the RTL.
-
-Figures below are from the run that each row names: "clean run 6" is release 1.2's run (commit a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run" release 1.0's (commit cf6386c); clean run 4 and the trials are named as such. "top route 13" is the current frozen top, with its ECO margin swaps (`runs/wcs_top-route-13.rst`, flow of commit ec68e9b), and "top ECO 6" its kit-update ECO (`runs/wcs_top-eco-6.rst`, flow of commit 01beb2b); both rest on the partition and partition ECO of release 1.2. "partition route 5" is the current partition (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534), signed off on 2026-12-30, and "partition ECO 4" its kit-update ECO (`runs/wcs_vrf-eco-4.rst`). Where a row names clean run 5 for the frozen design or the partition's ECO, clean run 6 built the same databases byte for byte.
+Figures below are from the run that each row names: "partition route 5"
+and "partition ECO 4" are the current partition and its kit-update ECO
+(flow of commit 7dc1534); "clean run 6" is release 1.2's run (commit
+a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run"
+release 1.0's (commit cf6386c); clean run 4 and the trials are named as
+such. Where a row names clean run 5 for the frozen design or the
+partition's ECO, clean run 6 built the same databases byte for byte. Every
+top figure is release 1.2's, of the RTL and shift constraints before the
+mends above.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -163,30 +127,30 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
 | SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, partition route 5 |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, partition route 5 |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 68.5 ps at SS and 49.4 ps at FF (a register clock pin), none over, in both modes; partition ECO 73.0 ps at SS, none over; release 1.2's partition read 99.4 ps and its ECO 105.1 ps at SS | `make clock-report-vrf`, `make clock-report-vrf-eco`, partition route 5 and ECO 4 |
-| top setup, SS, extracted, sign-off | 0 | +24.4 ps (`wb_data[228]` into `u_vrf0`); clean run 5: +7.5 ps; clean run 4: +1.1 ps; release run: -34.4 ps | top route 13 |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.3 ps at FF); clean run 5: +9.1 ps at FF | top route 13 |
+| top setup, SS, extracted, sign-off | 0 | +7.5 ps (drain data into the store); clean run 4: +1.1 ps; release run: -34.4 ps | clean run 6 |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.1 ps at FF) | clean run 6 |
 | top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
-| top register clock pin slew at TT | 60 ps | **90.2 ps, 2 of 2,458 pins over** (ring reset synchronizer); clean run 5: 43.5 ps | top route 13 |
-| top pins over the slew limit, every corner | none | **1 at SS** (`place27969/A`, 333.2 ps); clean run 5: none; release run: 5 / 4 / 4 | top route 13 |
-| flat timing across both levels, slow `func` | 0 | setup +12.7 ps, hold +11.4 ps; clean run 5: +2.7 ps; clean run 4: -2.8 ps | `make flat-timing`, top route 13 |
-| flat timing, fast `func` and `shift` | 0 | hold +3.2 ps in both; clean run 5: +2.8 ps and +1.6 ps | `make flat-timing`, top route 13 |
-| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -44.2 to +19.8 ps at SS, -23.9 to +18.7 ps at FF | `make flat-timing`, top route 13 |
+| top register clock pin slew at TT | 60 ps | 43.5 ps, none over | clean run 5 |
+| top pins over the slew limit, every corner | none | none (worst 305.8 ps at SS); release run: 5 / 4 / 4 | clean run 5 |
+| flat timing across both levels, slow `func` | 0 | setup +2.7 ps, hold +11.4 ps; clean run 4: -2.8 ps | `make flat-timing`, clean run 6 |
+| flat timing, fast `func` and `shift` | 0 | hold +2.8 ps and +1.6 ps (`shift` on release 1.2's constraints, without the registers behind the clock gates) | `make flat-timing`, clean run 6 |
+| partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -38.1 to +19.7 ps at SS, -21.0 to +16.6 ps at FF | `make flat-timing`, clean run 6 |
 | top static IR drop | 2.0% | 0.82% (worst rail) | clean run 5 |
-| top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (26 checks pass; failed `clocks` and `levels`, `electrical` open; DRC on 456 of 2,280 windows, LVS, `rtl`, equivalence, bench, mutants among those passing); clean run 5: SIGNOFF PASS | top route 13 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; DRC on 456 of 2,280 windows, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); the current commit's top, top route 14, is not signed off | clean run 6 |
 | top power (workload, TT) | none given | 330.4 mW | release run |
 | top instances of its own | about 18,000 | 35,299 logic cells routed, beside 4 partitions and 8 store macros (route 4: 27,156) | `make check-targets-top`, release run |
 | top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, release run |
-| SLVT share, top | at most 35% | 9.8% of the top's logic cells | `make check-targets-top`, top route 13 |
+| SLVT share, top | at most 35% | 7.8% of the top's logic cells | `make check-targets-top`, clean run 6 |
 | scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, release run |
 | scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8 (partition route 5), top 37 of 37 (release run) | `make scan-inputs-vrf`, `make scan-inputs-top` |
-| clock-path slew in the SDC, top | 100 ps | passes at every mode and corner (core tree 85.7 ps at worst, ring tree 95.3 ps at the reset synchronizer); release run: 81.1 and 69.8 ps | `make clock-report-top`, top route 13 |
+| clock-path slew in the SDC, top | 100 ps | no tree pin over 100 ps at any mode and corner (shift on release 1.2's constraints); release run: core tree 81.1 ps, ring tree 69.8 ps at worst | `make clock-report-top`, clean run 6 |
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.16% (312 changed: 231 added, 64 removed, 16 resized, 1 moved, the repair round on the routed ECO included); clean run 5: 1.30% | `make eco-check`, partition ECO 4 |
-| top ECO: no banned cell left, changed instances | none, at most 5% | none left (556 replaced), 4.30% (1,549 changed: 950 added, 556 removed, 41 resized, 2 moved), no macro, partition or port moved; clean run 6: 4.88% | `make eco-top-check`, top ECO 6 |
+| top ECO: no banned cell left, changed instances | none, at most 5% | none left, 4.88% (1,721 changed: 892 added, 448 removed, 381 resized), no macro, partition or port moved | `make eco-top-check`, clean run 6 |
 | partition ECO timing with the updated rules, sign-off | 0 | setup +19.0 ps, hold +3.5 ps at FF, no slew pin (worst 309.7 ps), TT clock pins 58.4 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 5: setup +4.2 ps | partition ECO 4 |
-| top ECO timing with the updated rules, sign-off | 0 | setup +8.5 ps (the swap controller's command decode into the context table), hold +10.1 ps at FF, no slew pin; clean run 6: +3.2 ps; clean run 5: -29.4 ps | top ECO 6 |
-| flat timing of the ECO, slow `func` / fast `func` | 0 | setup +3.3 ps / hold +2.5 ps, DR-10 -44.5..+20.6 ps at SS; clean run 6: -1.1 / +2.5 ps; clean run 5: -35.7 / +2.5 ps | `make flat-timing-eco`, top ECO 6 |
+| top ECO timing with the updated rules, sign-off | 0 | setup +3.2 ps (`u_vrf3` bit 194 into store bank 3), hold +7.0 ps at FF, no slew pin; clean run 5: -29.4 ps | clean run 6 |
+| flat timing of the ECO, slow `func` / fast `func` | 0 | **setup -1.1 ps** (`u_vrf3` bit 194 into store bank 3) / hold +2.5 ps, DR-10 -38.7..+19.1 ps at SS; clean run 5: -35.7 / +2.5 ps | `make flat-timing-eco`, clean run 6 |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 22 + 18, no failure | `make handoff-check handoff-check-eco`, release run |
 | four-state simulation, control outputs known after reset | no unknown | passes | `make xcheck`, release run |
 
@@ -277,8 +241,11 @@ Figures below are from the run that each row names: "clean run 6" is release 1.2
   8 entries never need).
 - The SRAMs have typical-only Liberty, derated by 10% in the SDC, so every
   timing figure that crosses an SRAM is an estimate.
-- A clean `make signoff` takes about five hours on this machine (clean
-  run 6: 282 minutes), longer than CI allows, so it runs outside CI.
+- A clean `make signoff` of the current commit runs the partition (143
+  minutes on 2026-12-30), the top (225 minutes, top route 14) and the top's
+  ECO (197 minutes, top ECO 6) one after another, then the top ECO's
+  sign-off: over ten hours, more than CI allows (clean run 6 of release 1.2
+  took 282 minutes), so it runs outside CI.
 
 `SWAP_DEPTH` is 8 (the plan derives why 6 is the least that works and 8 the
 least that keeps the rate under execution traffic).
