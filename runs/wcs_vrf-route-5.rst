@@ -80,3 +80,29 @@ modes; insertion 363.3 ps mean at SS with the late derate, register skew
 ``make check-targets-vrf`` (26,799 logic cells, SLVT 5.9%, utilization
 55.4%), ``make scan-inputs-vrf`` and ``make scan-shift-vrf`` (8 chains of
 923 flops). Flat timing needs the top and was not run on this partition.
+
+Second build
+------------
+
+The build folder of the first build was lost with its machine, so the
+partition was built again from the committed files (commit 34023d0, whose
+flow is that of 7dc1534) with ``make VRF_VARIANT=base finish-vrf`` in a new
+``build/wcs_vrf``, from 18:44 to 21:07 on 2026-12-30 (143 minutes), at the
+same thread counts (8 to the tree, 6 for routing). Every figure above came
+out the same: 84 taps and a trunk of depth 7 with 127 buffers, 6 setup and
+24 hold buffers at global route (33 min), 13,762 violations at the first
+pass of the first route, the same repair round (136 and 6 slew buffers, 217
+hold pads, 725 new or resized cells), 352,882 vias after the second route,
+and setup +11.39 ps with TNS 0 in the final report.
+
+``signoff run signoff/wcs_vrf.toml -j 6 --record`` on the second build, from
+21:09 to 21:43::
+
+  SIGNOFF PASS wcs_vrf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the same 16 figures to ``runs/signoff.csv`` (setup 0.009219 ns,
+hold 0.002072 ns, 36,337 timed endpoints, 509,260 um of wire), which left
+the file unchanged. ``make clock-report-vrf``, ``make check-targets-vrf``,
+``make scan-inputs-vrf`` and ``make scan-shift-vrf`` pass on it again (worst
+tree pin 68.5 ps at SS and 49.4 ps at FF; 26,799 logic cells, SLVT 5.9%,
+utilization 55.4%; 8 chains over 1,082 shift cycles).
