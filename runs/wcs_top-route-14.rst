@@ -18,3 +18,17 @@ route 5 (``runs/wcs_vrf-route-5.rst``), with the flow of commit 7dc1534
 
 Not run on this layout yet: the whole sign-off, the own checks of the top
 (flat timing, clock report, targets, scan), the top's ECO and its sign-off.
+
+Second build
+------------
+
+The build folder of the first build was lost with its machine. ``make
+finish-top`` ran again from the committed files (commit 34023d0) on the
+second build of partition route 5's views, at the same thread counts,
+from 21:09 on 2026-12-30: placement and tree by 21:53, global route by
+22:02, first detailed route from 22:07, and its repair round by 23:26 with
+the same figures as the first build (setup -66.93 ps, TNS -814.06 ps and
+hold -35.56 ps before it, 694 pins over the limit on 62 nets, 1,815 new or
+resized cells). The second detailed route was still running at 00:15 and
+had not reached the GDS when these results were written, so this build has
+no final figure and nothing of it is signed off.

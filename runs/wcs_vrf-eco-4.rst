@@ -32,3 +32,17 @@ hold +3.5 ps at FF, no slew pin (worst 309.7 ps), TT clock pins 58.4 ps,
 port registers within 42.0 ps of the mean at SS, IR drop 0.85%, frozen
 items unchanged (ports, pins, pin order, outline, clock tree), DRC, LVS and
 equivalence pass.
+
+Second build
+------------
+
+The build folder of the first build was lost with its machine. On the
+second build of partition route 5 (``runs/wcs_vrf-route-5.rst``), ``make
+eco-vrf-views`` ran again at 4 threads from the committed files (commit
+34023d0), from 21:09 to 23:47 on 2026-12-30. Each step printed the same
+figures as the first build: setup -8.63 ps after the replacement and
++32.93 ps after the first repair; on the extracted first route 4 slew
+buffers (1 of them halfway) on 3 nets, the same register moved 1.2 um
+toward its clock gate copy (73.3 ps at its clock pin), 86 new or resized
+cells; TNS 0 in the final report. Its sign-off and own checks were not run
+again on the second build.
