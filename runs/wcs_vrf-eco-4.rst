@@ -44,5 +44,6 @@ figures as the first build: setup -8.63 ps after the replacement and
 +32.93 ps after the first repair; on the extracted first route 4 slew
 buffers (1 of them halfway) on 3 nets, the same register moved 1.2 um
 toward its clock gate copy (73.3 ps at its clock pin), 86 new or resized
-cells; TNS 0 in the final report. Its sign-off and own checks were not run
-again on the second build.
+cells; TNS 0 in the final report. ``make eco-check`` passes on it again
+(312 changed, 1.16%, no banned cell). Its sign-off and clock report were
+not run again on the second build.

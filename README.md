@@ -51,8 +51,8 @@ freeze). The partition's RTL is that of release 1.2.
 | configuration | layout of the current commit | state |
 |---|---|---|
 | `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them); its own checks pass. Built twice on 2026-12-30 with the same figures at every stage and in sign-off |
-| `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes (73.0 ps at worst) and so does `make eco-check` |
-| `wcs_top` | top route 14 (`runs/wcs_top-route-14.rst`) on partition route 5's views | reached its GDS once (flow report: setup +28.86 ps, hold +2.80 ps at FF, no slew pin); **not signed off**, and none of the top's own checks (flat timing in `func` and `shift`, clock report, targets, scan) has run on it |
+| `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes (73.0 ps at worst) and so does `make eco-check`. Built again on 2026-12-30 with the same figures at every step; that build's sign-off was not run |
+| `wcs_top` | top route 14 (`runs/wcs_top-route-14.rst`) on partition route 5's views | reached its GDS once (flow report: setup +28.86 ps, hold +2.80 ps at FF, no slew pin); **not signed off**, and none of the top's own checks (flat timing in `func` and `shift`, clock report, targets, scan) has run on it. A second build on 2026-12-30 repeated it to its repair round and had not reached its GDS (`runs/wcs_top-route-14.rst`) |
 | `wcs_top-eco` | none: the top's kit-update ECO has not run on top route 14 | **not run**; nor its sign-off, own checks or hand-off |
 
 No hand-off folder of the current commit has been built, and no clean
