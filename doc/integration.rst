@@ -232,8 +232,9 @@ pin. The chain of BUFx6f delays the top's own registers, clock gates and
 store SRAMs by about the partitions' insertion delay, and its length and the
 trims are set again on the global route and on the extracted first route.
 The clock nets that cross a partition are routed at twice M7's width and
-spacing. The ring clock has a root buffer at its pin and a BUFx16f spine to
-the middle region, and the tree builder makes the rest of its tree. The
+spacing. The ring clock has a root buffer at its pin and a BUFx16f spine
+over the partitions and on, in steps of at most 75 um, to the centre of the
+ring registers' box, and the tree builder makes the rest of its tree. The
 structure is described in Flinders-WCS plan, section Clocking.
 
 In the ECO version the two store macros of bank 3

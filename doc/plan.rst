@@ -460,13 +460,16 @@ the global route and on the extracted first route of the repair round
 of the tree that crosses a partition runs about 117 um on M7 with no place
 for a repeater, and at M7's own width the far end of such a run reached
 113 ps of slew at SS (top route 7), so those nets take a non-default rule of
-twice M7's width and spacing. The ring clock has a root buffer at its pin
-and a BUFx16f in each band on the way to the middle region, like the core
-spine, and the tree builder makes its tree from the last of them. Left to
-the builder, the ring tree's root sat among the ring registers at the end of
-about 380 um of one net from the pin, with a 175 ps edge at its input (top
-route 8); with the spine the ring tree's worst pin reads 85 ps at SS (top
-route 9).
+twice M7's width and spacing. The ring clock has a root buffer at its pin,
+a BUFx16f in each band on the way to the middle region, like the core
+spine, and from the middle region's edge BUFx16f at most 75 um apart to the
+centre of the ring registers' box; the tree builder makes its tree from the
+last of them. The builder moves the driver of the net that it is given to
+the centre of that net's registers, so a spine that ended at the region's
+edge would leave one net of about 100 um there, whose far end is over the
+SDC's 100 ps clock slew limit at SS. Left to the builder, the ring tree's
+root sat among the ring registers at the end of about 380 um of one net
+from the pin, with a 175 ps edge at its input (top route 8).
 
 Repair on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

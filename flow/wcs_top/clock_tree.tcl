@@ -399,7 +399,8 @@ foreach entry $outlying_leaves {
 # in the middle region, on one net of about 380 um from the pin, with a
 # 174.7 ps edge at its input (top route 8). The ring clock gets a root at its
 # pin and a buffer on each side of every partition on the way down, as the
-# core spine, and the builder starts from the last of them.
+# core spine, then buffers on to the ring registers' centre, and the builder
+# starts from the last of them.
 set ring_bterm [$block findBTerm ring_clk]
 set ring_port_net [$ring_bterm getNet]
 set ring_loads [$ring_port_net getITerms]
@@ -415,12 +416,35 @@ foreach site [lreverse [top_crossing_sites $bands $ring_band $middle [tree_dbu $
   if {$band == $ring_band} continue
   lappend points [list [tree_um $x] [tree_um $y]]
 }
+# In the middle region the spine goes on to the centre of the ring registers'
+# box, in steps of at most spine_step as the core spine does. The tree builder
+# moves the driver of the net that it is given to the centre of that net's
+# register sinks, so a spine that ended at the region's edge would leave one
+# net of about 100 um there, over the SDC's clock slew limit at SS in the
+# sign-off parasitics.
+set ring_registers {}
+foreach iterm $ring_loads {
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lassign [tree_pin_item $iterm] - x y
+    lappend ring_registers [list $x $y]
+  }
+}
+if {[llength $ring_registers] == 0} {
+  error "no ring register on [$ring_port_net getName]"
+}
+set xs [lmap item $ring_registers {lindex $item 0}]
+set ys [lmap item $ring_registers {lindex $item 1}]
+set ring_centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+set entry [lindex $points end]
+set length [expr {abs([lindex $ring_centre 0] - [lindex $entry 0]) + abs([lindex $ring_centre 1] - [lindex $entry 1])}]
+lappend points {*}[top_between $entry $ring_centre [expr {int(ceil($length / $spine_step)) - 1}]] $ring_centre
 set ring_net [[[top_line $spine_master ring_spine $ring_root $points] findITerm Y] getNet]
 foreach iterm $ring_loads {
   $iterm disconnect
   $iterm connect $ring_net
 }
-puts "clock_tree: ring root at its pin, [llength $points] spine buffers to the middle region, [llength $ring_loads] loads moved"
+puts "clock_tree: ring root at its pin, [llength $points] spine buffers to the ring registers' centre at [format {%.1f %.1f} {*}$ring_centre], [llength $ring_loads] loads moved"
 
 # Wide M7 over the partitions
 # A clock net that crosses a partition runs about 117 um on M7 with no place
