@@ -604,3 +604,21 @@ router's total. Each run has a short record in this folder.
      - pass
      - 4,728.56 (sign-off cell area)
      - ``wcs_vrf-eco-4.rst``
+   * - wcs_top route 14, third build (commit d1d9e4d's flow), stopped in its second route to free the cores
+     - first detailed route, probe of the ring spine
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-route-15.rst``
+   * - wcs_top route 15: the ring clock spine carried on to the ring registers' centre (commit 1ab994b)
+     - GDS, whole sign-off (SIGNOFF PASS), own clock report
+     - +43.6 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - pass
+     - 4,206.1 (sign-off cell area)
+     - ``wcs_top-route-15.rst``

@@ -3,19 +3,19 @@ wcs_top,bench_read_latency,5
 wcs_top,bench_swap_cycles,141
 wcs_top,bench_swap_cycles_one_bank,138
 wcs_top,bench_swap_cycles_two_in_10,171
-wcs_top,cell_area_um2,4291.8
+wcs_top,cell_area_um2,4206.1
 wcs_top,core_area_um2,216467
 wcs_top,die_area_um2,218718
-wcs_top,excepted_endpoints,1353
+wcs_top,excepted_endpoints,1343
 wcs_top,exceptions,19
-wcs_top,hold_slack_ns,0.009333
+wcs_top,hold_slack_ns,0.009608
 wcs_top,max_delays_ns,10.909
 wcs_top,period_ns,0.909
-wcs_top,power_mw,330.37
-wcs_top,setup_slack_ns,0.024409
+wcs_top,power_mw,331.229
+wcs_top,setup_slack_ns,0.043613
 wcs_top,synth_cells,17454
-wcs_top,timed_endpoints,25259
-wcs_top,wire_length_um,971344
+wcs_top,timed_endpoints,25244
+wcs_top,wire_length_um,965511
 wcs_top-eco,bench_read_latency,5
 wcs_top-eco,bench_swap_cycles,141
 wcs_top-eco,bench_swap_cycles_one_bank,138

@@ -16,8 +16,8 @@ The routed partition of partition route 5 (`make picture-vrf-routed`,
 `runs/wcs_vrf-route-5.rst`): eight register bank macros in one row
 as four pairs whose pins face the shared channels, request decode on the
 west, operand registers on the east, the swap buses from the north face on
-M5 and M6. The routed top of top route 13, on release 1.2's partition
-(`make picture-top-routed`), is `doc/wcs_top_routed.png`: the
+M5 and M6. The routed top of top route 15 (`make picture-top-routed`,
+`runs/wcs_top-route-15.rst`) is `doc/wcs_top_routed.png`: the
 four partitions as abstracts
 with the swap buses crossing them on M7, the store and swap logic in the
 middle region. The placed pictures of the first pass are
@@ -52,7 +52,7 @@ freeze). The partition's RTL is that of release 1.2.
 |---|---|---|
 | `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them); its own checks pass. Built twice on 2026-12-30 with the same figures at every stage and in sign-off |
 | `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes (73.0 ps at worst) and so does `make eco-check`. Built again on 2026-12-30 with the same figures at every step; that build's sign-off was not run |
-| `wcs_top` | top route 14 (`runs/wcs_top-route-14.rst`) on partition route 5's views | reached its GDS once (flow report: setup +28.86 ps, hold +2.80 ps at FF, no slew pin); **not signed off**, and none of the top's own checks (flat timing in `func` and `shift`, clock report, targets, scan) has run on it. A second build on 2026-12-30 repeated it to its repair round and had not reached its GDS (`runs/wcs_top-route-14.rst`) |
+| `wcs_top` | top route 15 (`runs/wcs_top-route-15.rst`, commit 1ab994b) on partition route 5's views | **SIGNOFF PASS** (29 checks pass: setup +43.6 ps, hold +9.6 ps at FF, DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); its own clock report passes in both modes at SS and FF (core tree 81.8 ps, ring tree 54.2 ps at worst, with the flow's and with sign-off's parasitics). Flat timing, targets and scan checks have not run on it. The clock-path slew items listed under the open items were read on top route 14 and stay listed |
 | `wcs_top-eco` | none: the top's kit-update ECO has not run on top route 14 | **not run**; nor its sign-off, own checks or hand-off |
 
 No hand-off folder of the current commit has been built, and no clean
@@ -94,13 +94,14 @@ cf6386c, `runs/clean-pass-3.rst`) had signed off the partition alone.
 
 Figures below are from the run that each row names: "partition route 5"
 and "partition ECO 4" are the current partition and its kit-update ECO
-(flow of commit 7dc1534); "clean run 6" is release 1.2's run (commit
+(flow of commit 7dc1534), "top route 15" the current top (commit
+1ab994b); "clean run 6" is release 1.2's run (commit
 a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run"
 release 1.0's (commit cf6386c); clean run 4 and the trials are named as
 such. Where a row names clean run 5 for the frozen design or the
 partition's ECO, clean run 6 built the same databases byte for byte. Every
-top figure is release 1.2's, of the RTL and shift constraints before the
-mends above.
+top figure that names no run of the current top is release 1.2's, of the
+RTL and shift constraints before the mends above.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -127,8 +128,8 @@ mends above.
 | SLVT share | at most 35% | 5.9% of the partition's logic cells | `make check-targets-vrf`, partition route 5 |
 | scan shift through every chain | pass | partition 8 of 8 chains (923 flops each) | `make scan-shift-vrf`, partition route 5 |
 | clock-path slew in the SDC, every tree pin | 100 ps | partition 68.5 ps at SS and 49.4 ps at FF (a register clock pin), none over, in both modes; partition ECO 73.0 ps at SS, none over; release 1.2's partition read 99.4 ps and its ECO 105.1 ps at SS | `make clock-report-vrf`, `make clock-report-vrf-eco`, partition route 5 and ECO 4 |
-| top setup, SS, extracted, sign-off | 0 | +7.5 ps (drain data into the store); clean run 4: +1.1 ps; release run: -34.4 ps | clean run 6 |
-| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.1 ps at FF) | clean run 6 |
+| top setup, SS, extracted, sign-off | 0 | +43.6 ps; clean run 6: +7.5 ps (drain data into the store); clean run 4: +1.1 ps; release run: -34.4 ps | top route 15 |
+| top hold, every corner, sign-off | 0 | passes at SS, TT and FF (+9.6 ps at FF); clean run 6: +9.1 ps at FF | top route 15 |
 | top port registers within 5% of the mean clock arrival | 45.45 ps | 13.8 ps at SS (none of 41 over) | clean run 5 |
 | top register clock pin slew at TT | 60 ps | 43.5 ps, none over | clean run 5 |
 | top pins over the slew limit, every corner | none | none (worst 305.8 ps at SS); release run: 5 / 4 / 4 | clean run 5 |
@@ -136,14 +137,14 @@ mends above.
 | flat timing, fast `func` and `shift` | 0 | hold +2.8 ps and +1.6 ps (`shift` on release 1.2's constraints, without the registers behind the clock gates) | `make flat-timing`, clean run 6 |
 | partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -38.1 to +19.7 ps at SS, -21.0 to +16.6 ps at FF | `make flat-timing`, clean run 6 |
 | top static IR drop | 2.0% | 0.82% (worst rail) | clean run 5 |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; DRC on 456 of 2,280 windows, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); the current commit's top, top route 14, is not signed off | clean run 6 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); clean run 6: SIGNOFF PASS | top route 15 |
 | top power (workload, TT) | none given | 330.4 mW | release run |
 | top instances of its own | about 18,000 | 35,299 logic cells routed, beside 4 partitions and 8 store macros (route 4: 27,156) | `make check-targets-top`, release run |
 | top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, release run |
 | SLVT share, top | at most 35% | 7.8% of the top's logic cells | `make check-targets-top`, clean run 6 |
 | scan shift through every chain, top | pass | 37 of 37 chains (32 partition chains, 4 core, 1 ring) | `make scan-shift-top`, release run |
 | scan inputs reach only SI pins on `scan_en` | pass | partition 8 of 8 (partition route 5), top 37 of 37 (release run) | `make scan-inputs-vrf`, `make scan-inputs-top` |
-| clock-path slew in the SDC, top | 100 ps | no tree pin over 100 ps at any mode and corner (shift on release 1.2's constraints); release run: core tree 81.1 ps, ring tree 69.8 ps at worst | `make clock-report-top`, clean run 6 |
+| clock-path slew in the SDC, top | 100 ps | top route 15: no tree pin over 100 ps in `func` and `shift` at SS and FF, with the flow's parasitics and with sign-off's: core tree 81.8 ps (`clk_trunk_0_0_0/A`), ring tree 54.2 ps (`ring_spine_2/A`) at SS; TT not measured by the own report. Top route 14 (commit d1d9e4d) read **111.5 ps** at `ring_spine_2/A` at SS in sign-off's parasitics (see the open items); clean run 6: core tree 81.1 ps, ring tree 69.8 ps | `make clock-report-top`, top route 15 |
 | top clock insertion at SS | about 450 ps | partition clock pins at 412.8 ps mean, store SRAMs at 789.9 ps (the partitions' registers about 380 ps behind their pins) | `make clock-report-top`, release run |
 | kit update: banned cells barred, M2 to M7 capacitance +10% | as specified | 33 cells in R, L and SL and 11 in SRAM barred, 6 layers and 2,865 rule values scaled; self-test fails on its four bad copies | `make kit-update-check kit-update-selftest`, `runs/kit-update-size.rst` |
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.16% (312 changed: 231 added, 64 removed, 16 resized, 1 moved, the repair round on the routed ECO included); clean run 5: 1.30% | `make eco-check`, partition ECO 4 |
@@ -156,6 +157,41 @@ mends above.
 
 ## Open items and known weaknesses
 
+- Clock-path slew of the ring clock's spine, over the SDC's 100 ps at one
+  pin in a clean run of commit d1d9e4d (top route 14 and its kit-update
+  ECO), with sign-off's parasitics. Sign-off's `electrical` check does not
+  report these items; they are misses of the SDC's limit all the same:
+  - `wcs_top:electrical:slew/func/SS`: `ring_spine_2/A` 111.5 ps
+  - `wcs_top:electrical:slew/func/TT`: `ring_spine_2/A` 108.1 ps
+  - `wcs_top:electrical:slew/func/FF`: `ring_spine_2/A` 107.1 ps
+  - `wcs_top:electrical:slew/shift/SS`: `ring_spine_2/A` 111.5 ps
+  - two more items of `wcs_top:electrical` that the run's report did not
+    name
+  - `wcs_top-eco:electrical:slew/func/SS`: `ring_spine_2/A` 122.5 ps
+  - `wcs_top-eco:electrical:slew/func/TT`: `ring_spine_2/A` 118.7 ps
+  - `wcs_top-eco:electrical:slew/func/FF`: `ring_spine_2/A` 117.5 ps
+  - `wcs_top-eco:electrical:slew/shift/SS`: `ring_spine_2/A` 122.5 ps
+  - two more items of `wcs_top-eco:electrical` that the run's report did
+    not name
+
+  The pin ended a 100 um M5 net in the middle region, left where the tree
+  builder had moved the spine's last buffer (`runs/wcs_top-route-15.rst`).
+  The current tree stage carries the spine on to the ring registers' centre
+  in steps of at most 75 um. On top route 15 the ring tree's worst pin reads
+  54.2 ps at SS (the end of the crossing net over `u_vrf2`) in the own
+  clock report, with the flow's parasitics and with sign-off's, at SS and
+  FF in both modes (the report has no TT corner); its whole sign-off reads
+  SIGNOFF PASS, but its `electrical` check does not judge these items. The
+  kit-update ECO has not been measured on this tree. The items stay listed
+  until a clean run of the current commit shows them met.
+- OpenROAD's `report_check_types -max_slew`, which the flow's reports and
+  the threshold-swap step read, does not apply the SDC's clock-path slew
+  limit: on top route 15's final layout it listed no pin with that limit
+  set to 50 ps, where `ring_spine_2/A` reads 54.2 ps. Only `make
+  clock-report-top` and `make clock-report-top-eco` judge the clock-path
+  limit. They read the flow's SPEF unless `CHECK_TOP_SPEF` names another;
+  on top route 15 the flow's and sign-off's parasitics gave the same clock
+  slews.
 - The repair round on the routed database estimates every net by placement,
   and on that estimate it passes nets that the extraction shows over the
   slew limit. It now buffers those nets on the extracted values before the
