@@ -613,7 +613,7 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``wcs_top-route-15.rst``
-   * - wcs_top route 15: the ring clock spine carried on to the ring registers' centre (commit 1ab994b)
+   * - wcs_top route 15: the ring clock spine carried on to the ring registers' centre (commit ec6b7ba)
      - GDS, whole sign-off (SIGNOFF PASS), own clock report
      - +43.6 (sign-off)
      - 0
@@ -621,4 +621,13 @@ router's total. Each run has a short record in this folder.
      - 0
      - pass
      - 4,206.1 (sign-off cell area)
+     - ``wcs_top-route-15.rst``
+   * - wcs_top ECO on route 15 and partition ECO 4 (flow of ec6b7ba)
+     - first pass routed; repair round over the 5% budget (5.75%), stopped
+     - -44.3 (first pass, flow report)
+     - -2,562.9
+     - not read
+     - 0
+     - not run
+     - not read
      - ``wcs_top-route-15.rst``

@@ -2,7 +2,7 @@ wcs_top route 15: the ring clock spine carried on to the ring registers
 =======================================================================
 
 Top route 15 is top route 14's flow with one change in the tree stage
-(``flow/wcs_top/clock_tree.tcl``, commit 1ab994b): the ring clock's spine
+(``flow/wcs_top/clock_tree.tcl``, commit ec6b7ba): the ring clock's spine
 no longer ends at the middle region's edge, but goes on from there in
 BUFx16f steps of at most 75 um to the centre of the ring registers' box.
 All runs here are on 2026-12-31, on partition route 5's views built that
@@ -129,6 +129,26 @@ gate-level simulation, mutants, IR (0.88%) all pass; 34,570 placed cells,
 SDC's clock-path limit, so the clock report above is what shows the ring
 spine within it.
 
-Not run on route 15: the top's kit-update ECO (so the ``wcs_top-eco``
-items above are not measured on this tree), the flat timing, targets and
-scan checks, and the hand-off.
+Kit-update ECO
+--------------
+
+``make eco-top`` on route 15 and partition ECO 4's views (built this day,
+``make eco-vrf-views``, done by 18:54) from about 20:20 to 21:04:
+
+* first pass (replacement, repair, route; variant ``eco``):
+  ``eco_check: 1378 changed, 3.98% of the frozen instances``; flow report
+  setup -44.30 ps, TNS -2,562.89 ps, no slew pin in ``report_check_types``;
+* repair round on the routed ECO: 168 pins over the limit on 24 nets as
+  extracted, 627 new or resized cells, then
+  ``eco_check: 1988 changed, 5.75% of the frozen instances (limit 5%)``,
+  ``FAIL``, and the make stopped there, with no GDS of the ECO.
+
+The own clock report of the first pass (``make clock-report-top-eco`` with
+``CHECK_TOP_ECO_RESULTS`` set to the ``eco`` variant, updated rules, the
+flow's SPEF) passes in both modes at SS and FF: core tree 89.2 ps
+(``clk_trunk_0_0_0/A``), ring tree 58.4 ps at ``ring_spine_2/A`` at SS,
+82.1 and 54.3 ps at FF.
+
+Not run on route 15: a finished ECO and its sign-off (so the
+``wcs_top-eco`` items above are not measured by sign-off's parasitics on
+this tree), the flat timing, targets and scan checks, and the hand-off.

@@ -52,8 +52,8 @@ freeze). The partition's RTL is that of release 1.2.
 |---|---|---|
 | `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them); its own checks pass. Built twice on 2026-12-30 with the same figures at every stage and in sign-off |
 | `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes (73.0 ps at worst) and so does `make eco-check`. Built again on 2026-12-30 with the same figures at every step; that build's sign-off was not run |
-| `wcs_top` | top route 15 (`runs/wcs_top-route-15.rst`, commit 1ab994b) on partition route 5's views | **SIGNOFF PASS** (29 checks pass: setup +43.6 ps, hold +9.6 ps at FF, DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); its own clock report passes in both modes at SS and FF (core tree 81.8 ps, ring tree 54.2 ps at worst, with the flow's and with sign-off's parasitics). Flat timing, targets and scan checks have not run on it. The clock-path slew items listed under the open items were read on top route 14 and stay listed |
-| `wcs_top-eco` | none: the top's kit-update ECO has not run on top route 14 | **not run**; nor its sign-off, own checks or hand-off |
+| `wcs_top` | top route 15 (`runs/wcs_top-route-15.rst`, commit ec6b7ba) on partition route 5's views | **SIGNOFF PASS** (29 checks pass: setup +43.6 ps, hold +9.6 ps at FF, DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); its own clock report passes in both modes at SS and FF (core tree 81.8 ps, ring tree 54.2 ps at worst, with the flow's and with sign-off's parasitics). Flat timing, targets and scan checks have not run on it. The clock-path slew items listed under the open items were read on top route 14 and stay listed |
+| `wcs_top-eco` | none: the top's kit-update ECO on top route 15 (`make eco-top`) stopped in its repair round on the routed ECO, at 5.75% of instances changed against the 5% limit (`runs/wcs_top-route-15.rst`) | **not signed off**; no GDS. Its first pass (3.98% changed) routed with setup -44.3 ps in the flow's report, and its clock report passes there (core tree 89.2 ps, ring tree 58.4 ps at SS) |
 
 No hand-off folder of the current commit has been built, and no clean
 `make signoff` of it has run (it takes over ten hours, see the open items).
@@ -95,7 +95,7 @@ cf6386c, `runs/clean-pass-3.rst`) had signed off the partition alone.
 Figures below are from the run that each row names: "partition route 5"
 and "partition ECO 4" are the current partition and its kit-update ECO
 (flow of commit 7dc1534), "top route 15" the current top (commit
-1ab994b); "clean run 6" is release 1.2's run (commit
+ec6b7ba); "clean run 6" is release 1.2's run (commit
 a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run"
 release 1.0's (commit cf6386c); clean run 4 and the trials are named as
 such. Where a row names clean run 5 for the frozen design or the
@@ -182,8 +182,15 @@ RTL and shift constraints before the mends above.
   clock report, with the flow's parasitics and with sign-off's, at SS and
   FF in both modes (the report has no TT corner); its whole sign-off reads
   SIGNOFF PASS, but its `electrical` check does not judge these items. The
-  kit-update ECO has not been measured on this tree. The items stay listed
+  kit-update ECO of route 15 reads 58.4 ps there (its first pass, with the
+  updated rules; the ECO did not finish, see below). The items stay listed
   until a clean run of the current commit shows them met.
+- The top's kit-update ECO on top route 15 goes over its change budget:
+  its first pass changed 3.98% of the instances and left setup at
+  -44.3 ps (TNS -2,562.9 ps) on the routed ECO, and the repair round on
+  that route added 627 new or resized cells, 5.75% in all against the 5%
+  limit, so `make eco-top` stops (`make eco-top-check` fails) and the ECO
+  version of the current commit has no layout.
 - OpenROAD's `report_check_types -max_slew`, which the flow's reports and
   the threshold-swap step read, does not apply the SDC's clock-path slew
   limit: on top route 15's final layout it listed no pin with that limit
