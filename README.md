@@ -50,8 +50,8 @@ freeze). The partition's RTL is that of release 1.2.
 
 | configuration | layout of the current commit | state |
 |---|---|---|
-| `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them); its own checks pass. Built twice on 2026-12-30 with the same figures at every stage and in sign-off |
-| `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes (73.0 ps at worst) and so does `make eco-check`. Built again on 2026-12-30 with the same figures at every step; that build's sign-off was not run |
+| `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them); its own checks pass. Built twice on 2026-12-30 and again on 2026-12-31 with the same sign-off figures (SIGNOFF PASS each time; `runs/signoff.csv` unchanged) |
+| `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes (73.0 ps at worst) and so does `make eco-check`. Built again on 2026-12-30 and 2026-12-31; those builds' sign-off was not run |
 | `wcs_top` | top route 15 (`runs/wcs_top-route-15.rst`, commit ec6b7ba) on partition route 5's views | **SIGNOFF PASS** (29 checks pass: setup +43.6 ps, hold +9.6 ps at FF, DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); its own clock report passes in both modes at SS and FF (core tree 81.8 ps, ring tree 54.2 ps at worst, with the flow's and with sign-off's parasitics). Flat timing, targets and scan checks have not run on it. The clock-path slew items listed under the open items were read on top route 14 and stay listed |
 | `wcs_top-eco` | none: the top's kit-update ECO on top route 15 (`make eco-top`) stopped in its repair round on the routed ECO, at 5.75% of instances changed against the 5% limit (`runs/wcs_top-route-15.rst`) | **not signed off**; no GDS. Its first pass (3.98% changed) routed with setup -44.3 ps in the flow's report, and its clock report passes there (core tree 89.2 ps, ring tree 58.4 ps at SS) |
 
