@@ -65,6 +65,10 @@ CLOCK_RUN_TOP_ECO = $(CLOCK_RUN) FLOW_VARIANT=eco DESIGN_CONFIG=$(CURDIR)/flow/w
                     PLATFORM_DIR=$(CHECK_ECO_PLATFORM) VRF_ABSTRACT=$(CHECK_TOP_ECO_ABSTRACT) \
                     CLOCK_ODB=$(CHECK_TOP_ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECK_TOP_ECO_RESULTS)/6_final.spef
 
+# Sign-off's corners: SS, TT and FF.
+CLOCK_CORNERS = slow typical fast
+space := $(subst ,, )
+comma := ,
 CLOCK_REPORTS = clock-report-vrf clock-report-top clock-report-vrf-eco clock-report-top-eco
 .PHONY: $(CLOCK_REPORTS)
 clock-report-vrf: CLOCK_LEVEL_RUN = $(CLOCK_RUN_VRF)
@@ -75,14 +79,14 @@ $(CLOCK_REPORTS): clock-report-%:
 	@mkdir -p $(CHECKS_WORK)
 	status=0; \
 	for mode in func shift; do \
-	  for corner in slow fast; do \
+	  for corner in $(CLOCK_CORNERS); do \
 	    $(CLOCK_LEVEL_RUN) CLOCK_SDC=$(CURDIR)/constraints/wcs_$(firstword $(subst -, ,$*)).$$mode.sdc CLOCK_CORNER=$$corner \
 	      CLOCK_REPORT=$(CHECKS_WORK)/clock_wcs_$(subst -,_,$*)_$${mode}_$$corner.rpt \
 	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner || status=1; \
 	  done; \
 	done; \
 	grep -h -e '^clock_report: ' -e '^FAIL: ' \
-	  $(CHECKS_WORK)/logs/asap7/wcs_$(firstword $(subst -, ,$*))/$(if $(filter %-eco,$*),eco,base)/clock_report_{func,shift}_{slow,fast}.log; \
+	  $(CHECKS_WORK)/logs/asap7/wcs_$(firstword $(subst -, ,$*))/$(if $(filter %-eco,$*),eco,base)/clock_report_{func,shift}_{$(subst $(space),$(comma),$(CLOCK_CORNERS))}.log; \
 	exit $$status
 
 # Instances changed by an ECO

@@ -30,6 +30,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STORE).lib $(VRF_ABSTRACT)/wcs_vrf_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STORE).lib $(VRF_ABSTRACT)/wcs_vrf_fast.lib
+# The typical corner is not repaired; the clock reports read it as sign-off does.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STORE).lib $(VRF_ABSTRACT)/wcs_vrf_typical.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
