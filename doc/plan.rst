@@ -494,8 +494,9 @@ over 120 um long with a pin over 200 ps are buffered as well. Hold cells
 whose loads lie over 40 um away are buffered before and after the hold
 repair, since the hold repair places its cells at the driver. What hold the
 repair leaves on input paths is padded at the endpoints, to 12 ps in the
-partition and 15 ps at the top, with a BUFx4f as the last cell in front of a
-partition pin. A register clock pin over 72 ps at SS has its driver sized up
+partition and 15 ps at the top (10 ps, the round's hold margin, in the top's
+ECO, whose input paths the frozen round has padded already), with a BUFx4f
+as the last cell in front of a partition pin. A register clock pin over 72 ps at SS has its driver sized up
 once, after the last timing query of the session. The round loads the
 routed database without the stock stages' don't-use list and sets it
 itself; without it the partition's repair had turned 357 hold cells into
@@ -772,11 +773,20 @@ moving no macro or port.
 
 An XOR2 or XNOR2 becomes one AO22 on both polarities of its inputs, each
 complement taken from an inverter within 20 um or from a new one. At the
-top, where the mended context table's counters and comparators leave 581
-banned cells, a cell with no complement of either input takes a NAND2 and an
-OA21 (XOR2) or a NOR2 and an AO21 (XNOR2) instead, two new cells in place of
-three. On top route 12 that cut the replacement from 1,546 to 1,403 changed
-instances (``runs/wcs_top-route-12.rst``).
+top, where the context table's comparators hold most of the 556 banned
+cells, the choice of each complement reads the frozen top's timing with the
+updated rules. A comparator bit reaches its gates at the end of a buffer
+branch of 20 to 40 loads with edges of about 200 ps, so a complement taken
+from an inverter there, shared by many new gates, or from a new inverter
+beside the gate, came 110 to 170 ps after its input and broke paths that had
+about 100 ps. A cell under 120 ps of setup slack therefore takes a NAND2 and
+an OA21 (XOR2) or a NOR2 and an AO21 (XNOR2), which read the inputs as they
+are, unless both of its inputs have an existing complement in time; so does
+any cell with no complement of either input. A complement is in time if it
+comes later than its input by no more than the cell's slack less 60 ps,
+with each new load on its driver counted against that. A new inverter is an
+INVx3 beside the buffer that drives the branch, or an INVx1 beside the cell
+on any other net (``runs/wcs_top-eco-7.rst``).
 
 Like the frozen flow, each level's ECO then repairs once more on its routed
 and extracted result, with the updated rules, and routes again. The ECO keeps

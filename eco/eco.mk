@@ -187,9 +187,33 @@ $(ECO_TOP_FIRST)/1_eco_read.odb: $(ECO_TOP_FROZEN) $(ECO_DIR)/eco_read.tcl $(ECO
 	cp $(ECO_TOP_FROZEN_SDC) $(ECO_TOP_FIRST)/1_eco_frozen.sdc
 	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=1_eco_read
 
+# Complements by timing (eco/eco_top_replace.tcl). An XOR2 or XNOR2 with
+# under 120 ps of setup slack takes the two gates without complements unless
+# both inputs have an existing complement in time: a complement through an
+# inverter at the end of a loaded context table lookup branch cost a path up
+# to 168 ps on the top ECO's first route, where the paths through those
+# comparators had about 100 ps. A complement is in time if it comes later
+# than its input by at most the cell's slack less 60 ps, kept for the new
+# gate and the routes after it, with 12 ps over the driver's strength for each
+# new load (an INVx1 with 10 loads took 132 ps on the first route), and an
+# existing complement net takes at most 8 new loads. Other complements come from an inverter of our own, an INVx3
+# beside the buffer that drives the net or else an INVx1 beside the cell, taken
+# as 40 ps after its input and shared by up to 16 new gates.
+ECO_TOP_COMPLEMENT_SLACK ?= 120
+ECO_TOP_COMPLEMENT_KEEP ?= 60
+ECO_TOP_COMPLEMENT_LOADS ?= 8
+ECO_TOP_COMPLEMENT_LOAD_DELAY ?= 12
+ECO_TOP_COMPLEMENT_SOURCE_CELL ?= INVx3_ASAP7_75t_L
+ECO_TOP_COMPLEMENT_SOURCE_DELAY ?= 40
+ECO_TOP_COMPLEMENT_SOURCE_LOADS ?= 16
+
 $(ECO_TOP_FIRST)/2_eco_replace.odb: $(ECO_TOP_FIRST)/1_eco_read.odb $(ECO_DIR)/eco_top_replace.tcl \
                                       $(ECO_DIR)/eco_common.tcl
-	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_top_replace.tcl RUN_LOG_NAME_STEM=2_eco_replace
+	$(ECO_TOP_RUN) RUN_SCRIPT=$(ECO_DIR)/eco_top_replace.tcl RUN_LOG_NAME_STEM=2_eco_replace \
+	  ECO_COMPLEMENT_SLACK=$(ECO_TOP_COMPLEMENT_SLACK) ECO_COMPLEMENT_KEEP=$(ECO_TOP_COMPLEMENT_KEEP) \
+	  ECO_COMPLEMENT_LOADS=$(ECO_TOP_COMPLEMENT_LOADS) ECO_COMPLEMENT_LOAD_DELAY=$(ECO_TOP_COMPLEMENT_LOAD_DELAY) \
+	  ECO_COMPLEMENT_SOURCE_CELL=$(ECO_TOP_COMPLEMENT_SOURCE_CELL) \
+	  ECO_COMPLEMENT_SOURCE_DELAY=$(ECO_TOP_COMPLEMENT_SOURCE_DELAY) ECO_COMPLEMENT_SOURCE_LOADS=$(ECO_TOP_COMPLEMENT_SOURCE_LOADS)
 
 # The replacement alone takes over 3% of the top's instances, so the repair
 # gets what is left of the 5%: a share of all instances (taps included) for
@@ -251,14 +275,29 @@ ECO_TOP_PIN_BUFFER_MIDPOINT_MAX ?= 25
 # top route 13 the ring reset synchronizer's two flops lay 77 um from their
 # BUFx12 and read 90.2 ps at TT against 60 ps.
 ECO_TOP_CLOCK_SINK_SLEW ?= $(VRF_CLOCK_LEAF_SLEW)
+# Input paths are padded to 10 ps of hold, the round's own hold margin, not
+# to the frozen round's 15 ps. The frozen top's round padded every input path
+# under 15 ps, and its second route left them at +9.6 ps and more; padding them
+# to 15 ps again put two cells (a delay cell and a partition pin's drive) on
+# each of 225 partition pins, 450 cells, most of the change budget that the
+# replacement leaves. Under 10 ps they are about 40.
+ECO_TOP_HOLD_PAD_MARGIN ?= 10
+# Nets are buffered for slew before the round's repair from 300 ps as
+# extracted (94% of the libraries' 320 ps), not from the frozen round's
+# 272 ps: with the updated rules the scan enable and other long nets of the
+# frozen top stand between the two, and at 272 ps the step took 57 to 98
+# buffers and the round 173 to 206 cells, more than the replacement leaves of
+# the 5%. The threshold swaps after the second route make the driver of any
+# pin over the limit faster.
+ECO_TOP_SLEW_EXTRACTED_LIMIT ?= 300
 ECO_TOP_FINAL_DIRS = $(foreach kind,results logs reports objects,$(ECO_TOP_WORK)/$(kind)/asap7/wcs_top/$(ECO_TOP_FINAL_VARIANT))
 ECO_TOP_FINAL_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=$(ECO_TOP_FINAL_VARIANT) SKIP_BUFFER_REMOVAL=1 \
                      ROUTE_REPAIR_PRE_TCL=$(CURDIR)/flow/wcs_top/route_layers.tcl \
                      ROUTE_REPAIR_POST_TCL=$(CURDIR)/flow/wcs_top/route_layers_done.tcl \
                      ROUTE_REPAIR_SDC=$(CURDIR)/constraints/wcs_top.func.sdc \
                      ROUTE_REPAIR_HOLD_PAD_CELLS='$(HOLD_PAD_CELLS)' \
-                     ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(SLEW_EXTRACTED_LIMIT) \
-                     ROUTE_REPAIR_HOLD_PAD_MARGIN=$(TOP_HOLD_PAD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
+                     ROUTE_REPAIR_HOLD_PAD_BLOCK_CELL=$(HOLD_PAD_BLOCK_CELL) SLEW_EXTRACTED_LIMIT=$(ECO_TOP_SLEW_EXTRACTED_LIMIT) \
+                     ROUTE_REPAIR_HOLD_PAD_MARGIN=$(ECO_TOP_HOLD_PAD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
                      ROUTE_REPAIR_SETUP_PERCENT=$(ECO_TOP_FINAL_SETUP_PERCENT) \
                      ROUTE_REPAIR_HOLD_PERCENT=$(ECO_TOP_FINAL_HOLD_PERCENT) \
                      ROUTE_REPAIR_PIN_BUFFER_CELL=$(ECO_TOP_PIN_BUFFER_CELL) \

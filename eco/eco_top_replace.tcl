@@ -6,6 +6,12 @@ load_design 1_eco_read.odb 1_eco_read.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Timing of the routed frozen top, extracted with the updated rules, before any
+# change: the choice of each complement below reads it.
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+eco_extract 2_eco_replace
+
 # Replacement of each kind
 # The forms are the partition's: pins of the new gate take a pin of the banned
 # cell (1) or its complement (0).
@@ -17,9 +23,9 @@ set forms {
 }
 
 # Two gates without complements
-# An XOR2 or XNOR2 whose inputs have no complement within reach would take
-# an AND-OR gate and two new inverters, three new cells. A gate of its two
-# inputs and a positive OR-AND or AND-OR gate take two:
+# An XOR2 or XNOR2 on a path with little slack (below) whose inputs lack a
+# complement in time takes a gate of its two inputs and a positive OR-AND or
+# AND-OR gate, which read the inputs as they are:
 # A ^ B = (A | B) & ~(A & B) and A ~^ B = (A & B) | ~(A | B).
 set unate_forms {
   XOR2  {OA21x2 NAND2x1}
@@ -101,12 +107,89 @@ proc nearest {net x y} {
   return $best
 }
 
-# The nearest complement within reach, and whether it lies on the net itself
-# or elsewhere on its buffer tree
-proc existing_complement {net x y} {
-  global reach
+# Timing of a complement
+# A complement taken from the buffer tree arrives an inverter and a branch of
+# the tree after its input, and each new gate that it feeds loads it more, so
+# on a path with little slack it puts its delay on every path through the new
+# gate. A cell whose setup slack is under ECO_COMPLEMENT_SLACK is therefore a
+# critical one: an XOR2 or XNOR2 among them takes the two gates above unless
+# both of its inputs have an existing complement in time. Other cells take an
+# existing complement in time, or else one from an inverter at the source
+# (below). A complement is in time if it arrives later than its input by no
+# more than the cell's slack less ECO_COMPLEMENT_KEEP, counting
+# ECO_COMPLEMENT_LOAD_DELAY over the driver's strength (x1, x2, ...) for each
+# new load on it, for this cell and for every cell that took it before; an
+# existing complement net takes at most ECO_COMPLEMENT_LOADS new loads. Arrivals and
+# slacks are those of the frozen top at the slow corner with the updated
+# rules, read before the first change and kept.
+# The timer reports in ps here.
+set complement_slack $::env(ECO_COMPLEMENT_SLACK)
+set complement_keep $::env(ECO_COMPLEMENT_KEEP)
+set complement_loads $::env(ECO_COMPLEMENT_LOADS)
+set arrivals [dict create]
+set new_loads [dict create]
+set headrooms [dict create]
+set load_delay $::env(ECO_COMPLEMENT_LOAD_DELAY)
+set late_complements 0
+set loaded_complements 0
+
+proc net_arrival {net} {
+  global arrivals
+  set name [$net getName]
+  if {![dict exists $arrivals $name]} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets [list $name]] -filter "direction == output"] {
+      foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $pin $property]
+        if {[string is double -strict $arrival] && $arrival > $worst} {
+          set worst $arrival
+        }
+      }
+    }
+    foreach port [get_ports -quiet -of_objects [get_nets [list $name]]] {
+      if {[get_property $port direction] ne "input"} continue
+      foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $port $property]
+        if {[string is double -strict $arrival] && $arrival > $worst} {
+          set worst $arrival
+        }
+      }
+    }
+    dict set arrivals $name $worst
+  }
+  return [dict get $arrivals $name]
+}
+
+proc cell_slack {inst} {
+  set pin [get_pins -quiet [list "[$inst getName]/Y"]]
+  if {$pin eq ""} {
+    error "eco replace: [$inst getName] has no output pin Y"
+  }
+  set slack [get_property $pin slack_max]
+  # A cell on no constrained path has all the time there is.
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# The nearest complement within reach that is in time for the cell, and
+# whether it lies on the net itself or elsewhere on its buffer tree
+# Drive strength of the cell that drives a net, from its name (INVx3: 3)
+proc driver_strength {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]
+        && [regexp {x([0-9]+)[f]?_ASAP7} [[[$iterm getInst] getMaster] getName] -> strength]} {
+      return [expr {max($strength, 1)}]
+    }
+  }
+  return 1
+}
+
+proc existing_complement {net x y slack} {
+  global reach complement_slack complement_keep complement_loads new_loads source_loads load_delay headrooms
+  global late_complements loaded_complements
   set best NULL
   set best_distance -1
+  set allowed [expr {$slack - $complement_keep}]
+  set input_arrival [net_arrival $net]
   foreach copy [buffered_copies $net] {
     foreach iterm [$copy getITerms] {
       set inst [$iterm getInst]
@@ -116,7 +199,27 @@ proc existing_complement {net x y} {
         if {$other eq $iterm || $other_net eq "NULL"} continue
         foreach candidate [buffered_copies $other_net] {
           set distance [nearest $candidate $x $y]
-          if {$distance <= $reach && ($best_distance < 0 || $distance < $best_distance)} {
+          if {$distance > $reach} continue
+          set own [string match eco_inverted_* [$candidate getName]]
+          if {$own && $slack < $complement_slack} continue
+          set name [$candidate getName]
+          set loads [expr {[dict exists $new_loads $name] ? [dict get $new_loads $name] : 0}]
+          if {$loads >= ($own ? $source_loads : $complement_loads)} {
+            incr loaded_complements
+            continue
+          }
+          # Each new load slows the complement's driver, for this cell and
+          # for every new gate that took the complement before it.
+          set added [expr {($loads + 1) * $load_delay / [driver_strength $candidate]}]
+          set headroom [expr {$allowed - ([net_arrival $candidate] - $input_arrival)}]
+          if {[dict exists $headrooms $name]} {
+            set headroom [expr {min($headroom, [dict get $headrooms $name])}]
+          }
+          if {$added > $headroom} {
+            incr late_complements
+            continue
+          }
+          if {$best_distance < 0 || $distance < $best_distance} {
             set best $candidate
             set best_distance $distance
             set direct [expr {$copy eq $net && $candidate eq $other_net}]
@@ -131,27 +234,79 @@ proc existing_complement {net x y} {
   return [list $best $direct]
 }
 
-# An inverter of our own goes next to the first banned cell that needs it, and
-# later cells find it like any other
+# An inverter of our own
+# Where no existing complement comes in time, the net gets an inverter of its
+# own. On a net that a buffer drives (a branch of a buffer tree) it is an
+# ECO_COMPLEMENT_SOURCE_CELL beside that buffer, so that its input edge is the
+# buffer's and not that of the end of the loaded branch: an INVx1 placed at the
+# banned cell at the end of a context table branch took 125 ps with a 216 ps
+# input edge. On any other net it is an INVx1 beside the banned cell. Later
+# cells that are not critical find it like any other complement, up to
+# ECO_COMPLEMENT_SOURCE_LOADS loads, and take it as arriving
+# ECO_COMPLEMENT_SOURCE_DELAY after its input.
 set found_on_net 0
 set found_on_tree 0
 set inverters 0
-proc complement {net inst flavour} {
-  global found_on_net found_on_tree inverters block
+set source_inverters 0
+set source_loads $::env(ECO_COMPLEMENT_SOURCE_LOADS)
+set source_delay $::env(ECO_COMPLEMENT_SOURCE_DELAY)
+set source_master [[ord::get_db] findMaster $::env(ECO_COMPLEMENT_SOURCE_CELL)]
+if {$source_master eq "NULL"} {
+  error "eco replace: no $::env(ECO_COMPLEMENT_SOURCE_CELL)"
+}
+
+# The buffer that drives the net, or NULL
+proc source_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [master_is [$iterm getInst] {^BUFx}]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A new load on a complement net, and what is then left of the time that its
+# takers allow
+proc take_complement {other net slack} {
+  global new_loads headrooms complement_keep load_delay
+  set name [$other getName]
+  dict incr new_loads $name
+  set headroom [expr {$slack - $complement_keep - ([net_arrival $other] - [net_arrival $net])}]
+  if {[dict exists $headrooms $name]} {
+    set headroom [expr {min($headroom, [dict get $headrooms $name])}]
+  }
+  dict set headrooms $name $headroom
+}
+
+proc complement {net inst flavour slack} {
+  global found_on_net found_on_tree inverters source_inverters block new_loads arrivals source_master source_delay
   lassign [$inst getLocation] x y
-  set existing [existing_complement $net $x $y]
+  set existing [existing_complement $net $x $y $slack]
   if {$existing ne "NULL"} {
     lassign $existing other direct
     incr [expr {$direct ? "found_on_net" : "found_on_tree"}]
+    take_complement $other $net $slack
     return $other
   }
   incr inverters
-  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_$flavour] eco_inverter_$inverters]
+  set buffer [source_buffer $net]
+  if {$buffer ne "NULL"} {
+    incr source_inverters
+    set master $source_master
+    set place $buffer
+  } else {
+    set master [[ord::get_db] findMaster INVx1_ASAP7_75t_$flavour]
+    set place $inst
+  }
+  set inverter [odb::dbInst_create $block $master eco_inverter_$inverters]
   set other [odb::dbNet_create $block eco_inverted_$inverters]
+  dict set arrivals [$other getName] [expr {[net_arrival $net] + $source_delay}]
+  take_complement $other $net $slack
   [$inverter findITerm A] connect $net
   [$inverter findITerm Y] connect $other
-  $inverter setOrient [$inst getOrient]
-  $inverter setLocation $x $y
+  lassign [$place getLocation] px py
+  $inverter setOrient [$place getOrient]
+  $inverter setLocation $px $py
   $inverter setPlacementStatus PLACED
   return $other
 }
@@ -160,7 +315,23 @@ set masters_before [eco_masters $block]
 remove_fillers
 
 # Replacement
+# The slacks of the banned cells, and the arrivals of their inputs and of every
+# complement within reach, are read while the netlist is still the frozen one.
 set banned [eco_banned_cells $block]
+set slacks [dict create]
+foreach inst $banned {
+  set slack [cell_slack $inst]
+  dict set slacks [$inst getName] $slack
+  lassign [$inst getLocation] x y
+  foreach iterm [signal_pins $inst] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      existing_complement [$iterm getNet] $x $y $slack
+    }
+  }
+}
+set late_complements 0
+set loaded_complements 0
+set critical_unate 0
 set replaced {}
 set places {}
 set gates 0
@@ -183,9 +354,13 @@ foreach inst $banned {
 
   # Complements first, while the banned cell still marks the place
   lassign [$inst getLocation] x y
-  set unate [expr {[dict exists $unate_forms $kind]
-                   && [existing_complement [dict get $nets A] $x $y] eq "NULL"
-                   && [existing_complement [dict get $nets B] $x $y] eq "NULL"}]
+  set slack [dict get $slacks [$inst getName]]
+  set missing [expr {([existing_complement [dict get $nets A] $x $y $slack] eq "NULL")
+                     + ([existing_complement [dict get $nets B] $x $y $slack] eq "NULL")}]
+  set unate [expr {[dict exists $unate_forms $kind] && ($missing == 2 || ($missing == 1 && $slack < $complement_slack))}]
+  if {$unate && $slack < $complement_slack} {
+    incr critical_unate
+  }
   if {$unate} {
     lassign [dict get $unate_forms $kind] gate_name input_name
     incr input_gates
@@ -220,7 +395,7 @@ foreach inst $banned {
       dict set sources $pin [dict get $nets $from]
     } else {
       if {![dict exists $sources !$from]} {
-        dict set sources !$from [complement [dict get $nets $from] $inst $flavour]
+        dict set sources !$from [complement [dict get $nets $from] $inst $flavour $slack]
         incr complemented
       }
       dict set sources $pin [dict get $sources !$from]
@@ -260,7 +435,11 @@ dict for {change count} $replaced {
 }
 puts "eco replace: [llength $banned] banned cells replaced by $gates gates, $input_gates of them with a gate of\
   their inputs, $complemented complements taken: $found_on_net from an inverter on the net,\
-  $found_on_tree from elsewhere on its buffer tree, $inverters from new inverters"
+  $found_on_tree from elsewhere on its buffer tree, $inverters from new inverters ($source_inverters of them\
+  beside a buffer);\
+  $late_complements times a candidate was passed over as too late and $loaded_complements times as loaded enough;\
+  [llength [lmap v [dict values $slacks] {expr {$v < $complement_slack ? 1 : [continue]}}]] cells under\
+  $complement_slack ps of slack, $critical_unate of them given the two gates"
 puts "eco replace: [llength $changed] new cells, $moved gates moved off the banned cell's place by legalisation,\
   $cleared nets on them to be routed again"
 set left [llength [eco_banned_cells $block]]
