@@ -631,3 +631,48 @@ router's total. Each run has a short record in this folder.
      - not run
      - not read
      - ``wcs_top-route-15.rst``
+   * - wcs_top ECO 7a on route 15: complements in time, new INVx1 at the cell, round's pads at 15 ps
+     - first pass routed; repair round over the 5% budget (5.84%), stopped
+     - -33.9 (first pass, flow report)
+     - -815.7
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-eco-7.rst``
+   * - wcs_top ECO 7b: two gates under 120 ps of slack, round's pads at 10 ps
+     - GDS; ``eco-top-check`` FAIL (5.01% after the threshold swaps)
+     - +12.3 (flow report)
+     - 0
+     - +9.5 at FF (flow report)
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-eco-7.rst``
+   * - wcs_top ECO 7c: 7b with own inverters beside the branch's buffer
+     - first pass routed; repair round over the 5% budget (5.03%), stopped
+     - -21.2 (first pass, flow report)
+     - -152.5
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-eco-7.rst``
+   * - wcs_top ECO 7d: 7c with new loads counted against a complement's time, round's slew step at 272 ps
+     - second route, stopped at 4.99% before the threshold swaps
+     - +5.9 (first pass, flow report)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``wcs_top-eco-7.rst``
+   * - wcs_top ECO 7 (trial 7e, commit 840988e): 7d with the round's slew step at 300 ps
+     - GDS, whole sign-off (SIGNOFF FAIL on ``levels`` alone), own checks
+     - +8.9 (sign-off)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0
+     - pass
+     - 4,237.9 (sign-off cell area)
+     - ``wcs_top-eco-7.rst``

@@ -20,20 +20,20 @@ wcs_top-eco,bench_read_latency,5
 wcs_top-eco,bench_swap_cycles,141
 wcs_top-eco,bench_swap_cycles_one_bank,138
 wcs_top-eco,bench_swap_cycles_two_in_10,171
-wcs_top-eco,cell_area_um2,4327.15
+wcs_top-eco,cell_area_um2,4237.88
 wcs_top-eco,core_area_um2,216467
 wcs_top-eco,die_area_um2,218718
-wcs_top-eco,eco_changed_pct,4.26678
-wcs_top-eco,excepted_endpoints,1353
+wcs_top-eco,eco_changed_pct,4.76367
+wcs_top-eco,excepted_endpoints,1343
 wcs_top-eco,exceptions,19
-wcs_top-eco,hold_slack_ns,0.010132
+wcs_top-eco,hold_slack_ns,0.010047
 wcs_top-eco,max_delays_ns,10.909
 wcs_top-eco,period_ns,0.909
-wcs_top-eco,power_mw,334.178
-wcs_top-eco,setup_slack_ns,0.008477
+wcs_top-eco,power_mw,84.1091
+wcs_top-eco,setup_slack_ns,0.008941
 wcs_top-eco,synth_cells,17454
-wcs_top-eco,timed_endpoints,25259
-wcs_top-eco,wire_length_um,974847
+wcs_top-eco,timed_endpoints,25244
+wcs_top-eco,wire_length_um,968026
 wcs_vrf,bench_read_latency,5
 wcs_vrf,bench_swap_cycles,141
 wcs_vrf,bench_swap_cycles_one_bank,138

@@ -152,3 +152,27 @@ flow's SPEF) passes in both modes at SS and FF: core tree 89.2 ps
 Not run on route 15: a finished ECO and its sign-off (so the
 ``wcs_top-eco`` items above are not measured by sign-off's parasitics on
 this tree), the flat timing, targets and scan checks, and the hand-off.
+
+Own checks on route 15
+----------------------
+
+Run on route 15's final layout and partition route 5 (built 2026-12-31),
+on 2026-12-31 and 2027-01-01, with the commit that adds the typical corner
+to the clock reports (9fd39c6):
+
+* ``make clock-report-top``: passes in ``func`` and ``shift`` at SS, TT and
+  FF; core tree 81.8 / 76.7 / 75.3 ps at ``clk_trunk_0_0_0/A``, ring tree
+  54.2 / 51.2 / 50.4 ps at ``ring_spine_2/A``. Sign-off's SS, TT and FF
+  parasitics of this layout are one and the same file (one set of RC
+  rules), and the report on its SS copy read the figures above at SS and FF;
+* ``make flat-timing``: slow ``func`` setup +28.3 ps, hold +10.6 ps; slow
+  ``shift`` setup +1,087.9 ps (``scan_en`` into the clock gates' SE pins);
+  fast hold +2.6 ps in both modes; DR-10 -29.1 to +21.3 ps at SS, -19.8 to
+  +14.8 ps at FF;
+* ``make check-targets-top``: every target held; 34,570 logic cells, SLVT
+  9.9%, 290.03 x 754.11 um, channels 10.81 um;
+* ``make scan-shift-top``: 37 of 37 chains, 1,198 shift cycles;
+* ``make scan-inputs-top``: 37 scan inputs reach 5 SI pins and 32 partition
+  scan inputs, and nothing else;
+* ``make handoff handoff-check``: 13 files of the partition and 9 of the
+  top, no failure.
