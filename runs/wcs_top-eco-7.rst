@@ -153,6 +153,19 @@ run of its own, and the run's power figure (84.1 mW) leaves the partitions
 out for the same reason. ``runs/signoff.csv`` holds this run's figures for
 ``wcs_top-eco``.
 
+``signoff run signoff/wcs_vrf_eco.toml -j 8 --record`` on the partition
+ECO's build of 2026-12-31, from 03:08 to 03:24::
+
+  SIGNOFF PASS wcs_vrf-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with ``runs/signoff.csv`` unchanged for ``wcs_vrf-eco``. Then
+``signoff run signoff/wcs_top_eco.toml --only levels --out
+build/signoff/wcs_top-eco.levels``::
+
+  PASS  levels       1 of 1 items passed, 8 s
+
+A whole run of the top ECO after the partition ECO's was not made.
+
 Own clock report with sign-off's parasitics (``CHECK_TOP_ECO_RESULTS`` set
 to a folder with the final database and a copy of
 ``build/signoff/wcs_top-eco/parasitics/SS.spef``; its SS, TT and FF files

@@ -29,8 +29,9 @@ middle region. The placed pictures of the first pass are
 that signs off is release 1.2, commit a156e12, and it still carries the
 three faults below.** The current layouts of partition route 5, partition
 ECO 4 and top route 15 read SIGNOFF PASS; top ECO 7 passes every sign-off
-check but `levels` (below), and every own check passes on all four. Since
-release 1.2 the RTL and constraints mend the faults:
+check, `levels` in a run of its own after the partition ECO's (below), but
+no single run of it reads SIGNOFF PASS yet; every own check passes on all
+four. Since release 1.2 the RTL and constraints mend the faults:
 
 - A context given a new home by a MAP_ENTRY write was filled with its
   quarters rotated. The context table now keeps each context's layout and
@@ -56,7 +57,7 @@ freeze). The partition's RTL is that of release 1.2.
 | `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them). Built twice on 2026-12-30 and again on 2026-12-31 with the same sign-off figures (SIGNOFF PASS each time; `runs/signoff.csv` unchanged). Its own checks pass on the 2026-12-31 build, run again on 2027-01-01: targets, scan shift (8 of 8 chains), scan inputs, and the clock report in `func` and `shift` at SS, TT and FF (68.5 / 54.8 / 49.4 ps at worst, a register clock pin) |
 | `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes in both modes at SS, TT and FF (73.0 / 58.4 / 52.6 ps at worst) and so does `make eco-check` (312 changed, 1.16%), both run again on 2027-01-01 on the build of 2026-12-31. Built again on 2026-12-30 and 2026-12-31; those builds' sign-off was not run |
 | `wcs_top` | top route 15 (`runs/wcs_top-route-15.rst`, commit ec6b7ba) on partition route 5's views | **SIGNOFF PASS** (29 checks pass: setup +43.6 ps, hold +9.6 ps at FF, DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); its own checks pass on it (run 2026-12-31 and 2027-01-01): the clock report in `func` and `shift` at SS, TT and FF (core tree 81.8 / 76.7 / 75.3 ps, ring tree 54.2 / 51.2 / 50.4 ps at worst), flat timing (slow `func` setup +28.3 ps, hold +10.6 ps; fast hold +2.6 ps in `func` and `shift`; `shift` setup +1,087.9 ps), targets, scan shift (37 of 37 chains), scan inputs, the hand-off and its check |
-| `wcs_top-eco` | top ECO 7 (`runs/wcs_top-eco-7.rst`, commit 840988e) on top route 15 and partition ECO 4's views | **SIGNOFF FAIL on `levels` alone** (29 checks pass: setup +8.9 ps, hold +10.0 ps at FF, no slew pin, frozen items, DRC, LVS, equivalence, `rtl`, bench, mutants among them; 4.83% of instances changed). `levels` fails because no sign-off run of its own has judged the partition ECO's GDS of the 2026-12-31 build, which the top takes; for the same reason the run's power figure (84.1 mW) leaves out the partitions. Its own checks pass: `make eco-top-check` (1,670 changed, no macro or port moved), the clock report in `func` and `shift` at SS, TT and FF (core tree 88.9 / 83.5 / 81.8 ps, ring tree 58.4 / 55.2 / 54.3 ps at worst, the same with sign-off's parasitics), flat timing of the ECO (slow `func` setup +3.2 ps, hold +2.3 ps at FF), the hand-off and its check |
+| `wcs_top-eco` | top ECO 7 (`runs/wcs_top-eco-7.rst`, commit 840988e) on top route 15 and partition ECO 4's views | **SIGNOFF FAIL on `levels` alone in its whole run** (29 checks pass: setup +8.9 ps, hold +10.0 ps at FF, no slew pin, frozen items, DRC, LVS, equivalence, `rtl`, bench, mutants among them; 4.83% of instances changed). `levels` failed there because no sign-off run of its own had judged the partition ECO's GDS of the 2026-12-31 build, which the top takes, and the run's power figure (84.1 mW) leaves out the partitions for that reason. The partition ECO's own run on that build then read SIGNOFF PASS (29 checks, figures unchanged), and `signoff run signoff/wcs_top_eco.toml --only levels` passes; a whole run of the top ECO after it has not been made. Its own checks pass: `make eco-top-check` (1,670 changed, no macro or port moved), the clock report in `func` and `shift` at SS, TT and FF (core tree 88.9 / 83.5 / 81.8 ps, ring tree 58.4 / 55.2 / 54.3 ps at worst, the same with sign-off's parasitics), flat timing of the ECO (slow `func` setup +3.2 ps, hold +2.3 ps at FF), the hand-off and its check |
 
 The hand-offs of both versions (`make handoff handoff-check`: 13 files of
 the partition, 9 of the top; `make handoff-eco handoff-check-eco`: 28 and
@@ -163,11 +164,11 @@ RTL and shift constraints before the mends above.
 
 ## Open items and known weaknesses
 
-- `wcs_top-eco:levels`: top ECO 7's sign-off fails `levels` alone, because
-  the partition ECO's GDS of the 2026-12-31 build, which the top takes, has
-  no sign-off run of its own yet (partition ECO 4's sign-off ran on an
-  earlier build of the same flow). The partition ECO's own sign-off on that
-  build and `levels` again are the next step.
+- Top ECO 7 has no single sign-off run that reads SIGNOFF PASS: its whole
+  run failed `levels` alone, since the partition ECO's GDS had not been
+  judged by a run of its own; after that run (SIGNOFF PASS) `levels` passes
+  in a run of its own. Its power figure in `runs/signoff.csv` (84.1 mW)
+  is that whole run's and leaves the partitions out.
 - The top's kit-update ECO keeps the frozen tree and the frozen top's
   register placement, so what the replacement, the raised capacitance and
   the second route cost must fit in the 5% of changed instances: top ECO 7
