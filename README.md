@@ -173,9 +173,9 @@ RTL and shift constraints before the mends above.
   register placement, so what the replacement, the raised capacitance and
   the second route cost must fit in the 5% of changed instances: top ECO 7
   ends at 4.83% (1,670 of 34,582), with setup +8.9 ps in the flow's report.
-  Its trials 7b to 7d went over the limit by 2 to 11 instances
-  (`runs/wcs_top-eco-7.rst`), so a later change to the frozen top may need
-  the budget looked at again. The ECO's choice of complements reads the
+  Its trials 7a to 7c went over the limit (7b by 2 instances, 7c by 11) and
+  7d stood 2 under it before its threshold swaps (`runs/wcs_top-eco-7.rst`),
+  so a later change to the frozen top may need the budget looked at again. The ECO's choice of complements reads the
   frozen top's timing with estimated delays for new loads (12 ps over the
   driver's strength each, 40 ps for a new inverter); they are estimates,
   not measured per cell.
