@@ -668,7 +668,7 @@ router's total. Each run has a short record in this folder.
      - not read
      - ``wcs_top-eco-7.rst``
    * - wcs_top ECO 7 (trial 7e, commit 840988e): 7d with the round's slew step at 300 ps
-     - GDS, whole sign-off (SIGNOFF FAIL on ``levels`` alone), own checks
+     - GDS, whole sign-off (SIGNOFF FAIL on ``levels`` alone, then SIGNOFF PASS in build sign-off 1), own checks
      - +8.9 (sign-off)
      - 0
      - +10.0 at FF (sign-off)
@@ -676,3 +676,12 @@ router's total. Each run has a short record in this folder.
      - pass
      - 4,237.9 (sign-off cell area)
      - ``wcs_top-eco-7.rst``
+   * - build sign-off 1: ``make signoff`` of commit 80b47ee on the working build (no stage laid out again)
+     - sign-off, hand-off and own checks of partition route 5, partition ECO 4, top route 15 and top ECO 7: SIGNOFF PASS at all four
+     - partition +9.2, top +43.6, ECOs +19.0 and +8.9 (sign-off)
+     - 0
+     - partition +2.1, top +9.6 at FF; ECOs +3.5 and +10.0 (sign-off)
+     - 0
+     - pass
+     - not read
+     - ``build-signoff-1.rst``

@@ -29,7 +29,7 @@ wcs_top-eco,exceptions,19
 wcs_top-eco,hold_slack_ns,0.010047
 wcs_top-eco,max_delays_ns,10.909
 wcs_top-eco,period_ns,0.909
-wcs_top-eco,power_mw,84.1091
+wcs_top-eco,power_mw,335.065
 wcs_top-eco,setup_slack_ns,0.008941
 wcs_top-eco,synth_cells,17454
 wcs_top-eco,timed_endpoints,25244

@@ -150,8 +150,7 @@ LVS, equivalence, ``rtl``, bench, gate-level simulation and mutants pass;
 DRC took 57 minutes. ``levels`` failed because the partition ECO's GDS that
 the top takes (the build of 2026-12-31) had not been judged by a sign-off
 run of its own, and the run's power figure (84.1 mW) leaves the partitions
-out for the same reason. ``runs/signoff.csv`` holds this run's figures for
-``wcs_top-eco``.
+out for the same reason.
 
 ``signoff run signoff/wcs_vrf_eco.toml -j 8 --record`` on the partition
 ECO's build of 2026-12-31, from 03:08 to 03:24::
@@ -164,7 +163,16 @@ build/signoff/wcs_top-eco.levels``::
 
   PASS  levels       1 of 1 items passed, 8 s
 
-A whole run of the top ECO after the partition ECO's was not made.
+The whole run of the same database in ``make signoff SIGNOFF_FLAGS=--record``
+on the working build, from 04:08 to 06:08 on 2027-01-01
+(``runs/build-signoff-1.rst``), then read::
+
+  SIGNOFF PASS wcs_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +8.9 ps, hold +10.0 ps at FF and ``eco_changed_pct`` 4.76 as
+before, and power 335.1 mW with each partition counted at the 62.74 mW of
+the partition ECO's own run. ``runs/signoff.csv`` holds that run's figures
+for ``wcs_top-eco``.
 
 Own clock report with sign-off's parasitics (``CHECK_TOP_ECO_RESULTS`` set
 to a folder with the final database and a copy of

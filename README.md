@@ -25,13 +25,15 @@ middle region. The placed pictures of the first pass are
 
 ## Status
 
-**The current commit is not signed off as a whole design. The last design
-that signs off is release 1.2, commit a156e12, and it still carries the
-three faults below.** The current layouts of partition route 5, partition
-ECO 4 and top route 15 read SIGNOFF PASS; top ECO 7 passes every sign-off
-check, `levels` in a run of its own after the partition ECO's (below), but
-no single run of it reads SIGNOFF PASS yet; every own check passes on all
-four. Since release 1.2 the RTL and constraints mend the faults:
+**The four layouts of the current commit read SIGNOFF PASS, and every own
+check passes on them, in one `make signoff SIGNOFF_FLAGS=--record` on the
+working build (build sign-off 1, `runs/build-signoff-1.rst`, 2027-01-01):
+partition route 5, partition ECO 4, top route 15 and top ECO 7.** That run
+found every flow stage up to date and laid nothing out again. A clean `make
+signoff` of the current commit from an empty build folder has not run (over
+ten hours, see the open items), so the last release run clean from a fresh
+clone is still release 1.2, commit a156e12, which carries the three faults
+below. Since release 1.2 the RTL and constraints mend the faults:
 
 - A context given a new home by a MAP_ENTRY write was filled with its
   quarters rotated. The context table now keeps each context's layout and
@@ -54,16 +56,15 @@ freeze). The partition's RTL is that of release 1.2.
 
 | configuration | layout of the current commit | state |
 |---|---|---|
-| `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them). Built twice on 2026-12-30 and again on 2026-12-31 with the same sign-off figures (SIGNOFF PASS each time; `runs/signoff.csv` unchanged). Its own checks pass on the 2026-12-31 build, run again on 2027-01-01: targets, scan shift (8 of 8 chains), scan inputs, and the clock report in `func` and `shift` at SS, TT and FF (68.5 / 54.8 / 49.4 ps at worst, a register clock pin) |
-| `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`) | **SIGNOFF PASS** (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes in both modes at SS, TT and FF (73.0 / 58.4 / 52.6 ps at worst) and so does `make eco-check` (312 changed, 1.16%), both run again on 2027-01-01 on the build of 2026-12-31. Built again on 2026-12-30 and 2026-12-31; those builds' sign-off was not run |
-| `wcs_top` | top route 15 (`runs/wcs_top-route-15.rst`, commit ec6b7ba) on partition route 5's views | **SIGNOFF PASS** (29 checks pass: setup +43.6 ps, hold +9.6 ps at FF, DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); its own checks pass on it (run 2026-12-31 and 2027-01-01): the clock report in `func` and `shift` at SS, TT and FF (core tree 81.8 / 76.7 / 75.3 ps, ring tree 54.2 / 51.2 / 50.4 ps at worst), flat timing (slow `func` setup +28.3 ps, hold +10.6 ps; fast hold +2.6 ps in `func` and `shift`; `shift` setup +1,087.9 ps), targets, scan shift (37 of 37 chains), scan inputs, the hand-off and its check |
-| `wcs_top-eco` | top ECO 7 (`runs/wcs_top-eco-7.rst`, commit 840988e) on top route 15 and partition ECO 4's views | **SIGNOFF FAIL on `levels` alone in its whole run** (29 checks pass: setup +8.9 ps, hold +10.0 ps at FF, no slew pin, frozen items, DRC, LVS, equivalence, `rtl`, bench, mutants among them; 4.83% of instances changed). `levels` failed there because no sign-off run of its own had judged the partition ECO's GDS of the 2026-12-31 build, which the top takes, and the run's power figure (84.1 mW) leaves out the partitions for that reason. The partition ECO's own run on that build then read SIGNOFF PASS (29 checks, figures unchanged), and `signoff run signoff/wcs_top_eco.toml --only levels` passes; a whole run of the top ECO after it has not been made. Its own checks pass: `make eco-top-check` (1,670 changed, no macro or port moved), the clock report in `func` and `shift` at SS, TT and FF (core tree 88.9 / 83.5 / 81.8 ps, ring tree 58.4 / 55.2 / 54.3 ps at worst, the same with sign-off's parasitics), flat timing of the ECO (slow `func` setup +3.2 ps, hold +2.3 ps at FF), the hand-off and its check |
+| `wcs_vrf` | partition route 5 (`runs/wcs_vrf-route-5.rst`, flow of commit 7dc1534) | **SIGNOFF PASS** in build sign-off 1 (28 checks pass: setup +9.2 ps, hold +2.1 ps at FF, no slew pin, TT clock pins 54.8 ps, `port_buffers`, DRC and LVS among them). Built twice on 2026-12-30 and again on 2026-12-31 with the same sign-off figures (SIGNOFF PASS each time; `runs/signoff.csv` unchanged). Its own checks pass on the 2026-12-31 build, in build sign-off 1: targets, scan shift (8 of 8 chains), scan inputs, and the clock report in `func` and `shift` at SS, TT and FF (68.5 / 54.8 / 49.4 ps at worst, a register clock pin) |
+| `wcs_vrf-eco` | partition ECO 4 (`runs/wcs_vrf-eco-4.rst`), the build of 2026-12-31 | **SIGNOFF PASS** in build sign-off 1 (29 checks pass: setup +19.0 ps, hold +3.5 ps at FF, no slew pin, TT clock pins 58.4 ps, frozen items, DRC and LVS among them; 1.16% of instances changed); its clock report passes in both modes at SS, TT and FF (73.0 / 58.4 / 52.6 ps at worst) and so does `make eco-check` (312 changed, 1.16%), both in build sign-off 1 |
+| `wcs_top` | top route 15 (`runs/wcs_top-route-15.rst`, commit ec6b7ba) on partition route 5's views | **SIGNOFF PASS** (29 checks pass: setup +43.6 ps, hold +9.6 ps at FF, DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them), first on 2026-12-31 and again in build sign-off 1; its own checks pass on it (build sign-off 1): the clock report in `func` and `shift` at SS, TT and FF (core tree 81.8 / 76.7 / 75.3 ps, ring tree 54.2 / 51.2 / 50.4 ps at worst), flat timing (slow `func` setup +28.3 ps, hold +10.6 ps; fast hold +2.6 ps in `func` and `shift`; `shift` setup +1,087.9 ps), targets, scan shift (37 of 37 chains), scan inputs, the hand-off and its check |
+| `wcs_top-eco` | top ECO 7 (`runs/wcs_top-eco-7.rst`, commit 840988e) on top route 15 and partition ECO 4's views | **SIGNOFF PASS** in build sign-off 1 (30 checks pass: setup +8.9 ps, hold +10.0 ps at FF, no slew pin, frozen items, `levels`, DRC, LVS, equivalence, `rtl`, bench, mutants among them; 4.83% of instances changed, 4.76% as sign-off counts them). Its first whole run, before the partition ECO's own run had judged the GDS that the top takes, failed `levels` alone (`runs/wcs_top-eco-7.rst`). Its own checks pass (build sign-off 1): `make eco-top-check` (1,670 changed, no macro or port moved), the clock report in `func` and `shift` at SS, TT and FF (core tree 88.9 / 83.5 / 81.8 ps, ring tree 58.4 / 55.2 / 54.3 ps at worst, the same with sign-off's parasitics), flat timing of the ECO (slow `func` setup +3.2 ps, hold +2.3 ps at FF), the hand-off and its check |
 
 The hand-offs of both versions (`make handoff handoff-check`: 13 files of
 the partition, 9 of the top; `make handoff-eco handoff-check-eco`: 28 and
-24; no failure) are built from these four layouts, with the mended `shift`
-constraints. No clean `make signoff` of the current commit has run (it
-takes over ten hours, see the open items).
+24; no failure, build sign-off 1) are built from these four layouts, with
+the mended `shift` constraints.
 
 The top was laid out on the mended RTL twice before, on release 1.2's
 partition: top route 12 (`runs/wcs_top-route-12.rst`, SIGNOFF FAIL on
@@ -102,7 +103,9 @@ cf6386c, `runs/clean-pass-3.rst`) had signed off the partition alone.
 Figures below are from the run that each row names: "partition route 5"
 and "partition ECO 4" are the current partition and its kit-update ECO
 (flow of commit 7dc1534), "top route 15" the current top (commit
-ec6b7ba) and "top ECO 7" its kit-update ECO (commit 840988e); "clean run 6" is release 1.2's run (commit
+ec6b7ba) and "top ECO 7" its kit-update ECO (commit 840988e); "build
+sign-off 1" is `make signoff` of commit 80b47ee on the build that holds
+those four layouts (2027-01-01); "clean run 6" is release 1.2's run (commit
 a156e12), "clean run 5" release 1.1's (commit dacc672) and "release run"
 release 1.0's (commit cf6386c); clean run 4 and the trials are named as
 such. Where a row names clean run 5 for the frozen design or the
@@ -145,7 +148,7 @@ RTL and shift constraints before the mends above.
 | partitions' I and O registers against the mean of all core registers (review finding DR-10) | 45.45 ps | -29.1 to +21.3 ps at SS, -19.8 to +14.8 ps at FF; clean run 6: -38.1 to +19.7 ps | `make flat-timing`, top route 15 |
 | top static IR drop | 2.0% | 0.82% (worst rail) | clean run 5 |
 | top whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass; DRC, LVS, `levels`, `rtl`, equivalence, bench, mutants among them); clean run 6: SIGNOFF PASS | top route 15 |
-| top power (workload, TT) | none given | 330.4 mW | release run |
+| top power (workload, TT) | none given | 331.2 mW, the partitions included; top ECO 7: 335.1 mW; release run: 330.4 mW | top route 15, build sign-off 1 |
 | top instances of its own | about 18,000 | 34,570 logic cells routed, beside 4 partitions and 8 store macros (route 4: 27,156) | `make check-targets-top`, top route 15 |
 | top outline | 1:2.6, channels at most 12 um | 290.03 x 754.11 um (1:2.600), channels 10.81 um | `make check-targets-top`, top route 15 |
 | SLVT share, top | at most 35% | 9.9% of the top's logic cells | `make check-targets-top`, top route 15 |
@@ -157,18 +160,13 @@ RTL and shift constraints before the mends above.
 | partition ECO: no banned cell left, changed instances | none, at most 5% | none left, 1.16% (312 changed: 231 added, 64 removed, 16 resized, 1 moved, the repair round on the routed ECO included); clean run 5: 1.30% | `make eco-check`, partition ECO 4 |
 | top ECO: no banned cell left, changed instances | none, at most 5% | none left, 4.83% (1,670 changed: 1,085 added, 556 removed, 29 resized), no macro, partition or port moved; clean run 6: 4.88% | `make eco-top-check`, top ECO 7 |
 | partition ECO timing with the updated rules, sign-off | 0 | setup +19.0 ps, hold +3.5 ps at FF, no slew pin (worst 309.7 ps), TT clock pins 58.4 ps; whole sign-off SIGNOFF PASS (29 checks pass); clean run 5: setup +4.2 ps | partition ECO 4 |
-| top ECO timing with the updated rules, sign-off | 0 | setup +8.9 ps, hold +10.0 ps at FF, no slew pin; clean run 6: +3.2 ps | top ECO 7 |
+| top ECO timing with the updated rules, sign-off | 0 | setup +8.9 ps, hold +10.0 ps at FF, no slew pin; whole sign-off SIGNOFF PASS (30 checks pass, `levels` among them); clean run 6: +3.2 ps | top ECO 7, build sign-off 1 |
 | flat timing of the ECO, slow `func` / fast `func` and `shift` | 0 | setup +3.2 ps (drain crossbar into the store), hold +10.3 ps at SS / hold +2.3 ps; slow `shift` setup +990.8 ps; DR-10 -31.4..+25.0 ps at SS, -21.2..+16.8 ps at FF; clean run 6: **-1.1 ps** / +2.5 ps | `make flat-timing-eco`, top ECO 7 on partition ECO 4 |
 | hand-off folders of both versions | every file present and readable | frozen 13 + 9 files, ECO 28 + 24, no failure; the `shift` SDCs hold the scan flops' SE pins | `make handoff-check handoff-check-eco`, partition route 5 and ECO 4, top route 15 and top ECO 7 |
 | four-state simulation, control outputs known after reset | no unknown | passes (2,198 core cycles checked) | `make xcheck`, current RTL, 2027-01-01 |
 
 ## Open items and known weaknesses
 
-- Top ECO 7 has no single sign-off run that reads SIGNOFF PASS: its whole
-  run failed `levels` alone, since the partition ECO's GDS had not been
-  judged by a run of its own; after that run (SIGNOFF PASS) `levels` passes
-  in a run of its own. Its power figure in `runs/signoff.csv` (84.1 mW)
-  is that whole run's and leaves the partitions out.
 - The top's kit-update ECO keeps the frozen tree and the frozen top's
   register placement, so what the replacement, the raised capacitance and
   the second route cost must fit in the 5% of changed instances: top ECO 7
